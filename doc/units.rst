@@ -17,7 +17,7 @@ Shared sizes are defined once, in ``rtl/bfe_defs.vh``:
      - value
      - meaning
    * - BFE_BUF_DEPTH
-     - 12 (chosen from 6 to 16)
+     - 16 (chosen from 6 to 16 after trial synthesis)
      - beats in each plane element input buffer
    * - BFE_LANE_DEPTH
      - 4
