@@ -207,7 +207,7 @@ Rules for the ingress block:
   ``gnt_credit[8p+k]`` gives one credit, and each beat sent uses one. The
   ingress block keeps one count per lane, cleared while gnt_ready is low.
 * After gnt_ready rises, the sprayer gives each lane 4 credits, one a cycle,
-  starting in the cycle that gnt_ready is first high. A lane sustains one
+  starting within two cycles of gnt_ready rising. A lane sustains one
   beat a cycle when the ingress block answers a credit within two cycles.
 * The beats of a granted cell must all be sent within 256 cycles of the
   grant while credits are held. This bounds the age of a cell in the core
@@ -435,8 +435,10 @@ Resets
 ------
 
 Both resets are asynchronous and active low. Each is synchronized into its
-own domain by two flops, so it acts two to three cycles of its clock after
-the port changes.
+own domain by two flops. core_rst_n reaches the core logic through a reset
+pipeline of equal depth to every unit and plane, so the logic enters and
+leaves reset 5 core cycles after the port changes, and gnt_ready and
+egr_ready follow 2 cycles later.
 
 .. list-table::
    :header-rows: 1
@@ -452,8 +454,10 @@ the port changes.
      - 4 cfg_clk cycles, with both clocks running
      - the cfg-side half of the register port
 
-Core reset, alone: gnt_ready and egr_ready fall within 3 cycles of
-core_rst_n falling and stay low until the core logic is out of reset. All
+Core reset, alone: gnt_ready and egr_ready fall within 8 cycles of
+core_rst_n falling and stay low until the core logic is out of reset. A
+ready output falls in the cycle that the outputs behind it go quiet, and
+rises no earlier than the logic behind it leaves reset. All
 credit counts of the core then read zero, every cell inside the core is
 lost, and the registers return to their reset values. The ingress and egress
 blocks must clear their credit counts and abandon any cell partly sent while
@@ -466,7 +470,11 @@ low, and none is taken from the ingress or egress block.
 A register access that meets a core reset is held with cfg_ack low and is
 carried out once after the reset ends, on the registers as reset, whether or
 not it had taken effect before. The host therefore sees exactly one
-acknowledge for each request.
+acknowledge for each request. The cfg side learns of a core reset through a
+synchronizer, so an access whose cfg_ack rises up to 3 cfg_clk cycles after
+core_rst_n falls may instead complete normally before the reset; its effect
+is then cleared by the reset like any other register contents. A bench must
+accept either outcome in that window, and only there.
 
 cfg reset, alone: the cfg side abandons any access in progress and drives
 cfg_ack low. The core side ignores requests while the cfg side is in reset,

@@ -1,0 +1,194 @@
+// Memory test of the four SRAMs of one egress port.
+// A start closes admission for the port and we wait until all its credits
+// are back, so no cell is stored or on its way. We then run March C- on the
+// four SRAMs in parallel, one operation a cycle, with all-zero and all-one
+// words, and mark each SRAM whose read data differs.
+module mbist (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         start,
+  input  wire         all_back,
+  output wire         close,
+  output wire         waiting,
+  output wire         running,
+  output wire         done,
+  output wire [3:0]   fail,
+  output wire         bist_en,
+  output wire         bist_wen,
+  output wire [5:0]   bist_waddr,
+  output wire [63:0]  bist_wdata,
+  output wire         bist_ren,
+  output wire [5:0]   bist_raddr,
+  input  wire [255:0] bist_rdata
+);
+
+  // March elements: 0 up w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1,
+  // 4 down r1 w0, 5 up r0
+  localparam [2:0] LAST_ELEMENT = 3'd5;
+
+  // Cycles after the last read until its compare reaches fail
+  localparam [1:0] DRAIN = 2'd2;
+
+  reg rst_q;
+
+  always @(posedge clk) begin
+    rst_q <= rst_n;
+  end
+
+  reg       close_q;
+  reg       waiting_q;
+  reg       running_q;
+  reg       done_q;
+  reg       draining;
+  reg [1:0] wait_count;
+
+  // March position
+  reg [2:0] element;
+  reg [5:0] step;
+  reg       second_op;
+
+  wire single_op    = (element == 3'd0) || (element == LAST_ELEMENT);
+  wire do_read      = (element != 3'd0) && !second_op;
+  wire do_write     = (element != LAST_ELEMENT) && (single_op || second_op);
+  wire going_down   = (element == 3'd3) || (element == 3'd4);
+  wire address_done = single_op || second_op;
+  wire last_op      = (element == LAST_ELEMENT) && (step == 6'd63);
+
+  always @(posedge clk) begin
+    if (!rst_q) begin
+      close_q    <= 1'b0;
+      waiting_q  <= 1'b0;
+      running_q  <= 1'b0;
+      done_q     <= 1'b0;
+      draining   <= 1'b0;
+      wait_count <= 2'd0;
+      element    <= 3'd0;
+      step       <= 6'd0;
+      second_op  <= 1'b0;
+    end else begin
+      if (start && !waiting_q && !running_q) begin
+        close_q    <= 1'b1;
+        waiting_q  <= 1'b1;
+        done_q     <= 1'b0;
+        wait_count <= 2'd0;
+      end else if (done_q) begin
+        close_q <= 1'b0;
+      end
+
+      // We ignore all_back for the first cycles of waiting, because admit
+      // sees close through its port register and answers a cycle later.
+      if (waiting_q) begin
+        if (wait_count != 2'd3) begin
+          wait_count <= wait_count + 2'd1;
+        end else if (all_back) begin
+          waiting_q <= 1'b0;
+          running_q <= 1'b1;
+          draining  <= 1'b0;
+          element   <= 3'd0;
+          step      <= 6'd0;
+          second_op <= 1'b0;
+        end
+      end
+
+      if (running_q && !draining) begin
+        if (last_op) begin
+          draining   <= 1'b1;
+          wait_count <= 2'd0;
+        end else if (!address_done) begin
+          second_op <= 1'b1;
+        end else begin
+          second_op <= 1'b0;
+          step      <= step + 6'd1;
+          if (step == 6'd63) begin
+            element <= element + 3'd1;
+          end
+        end
+      end
+
+      if (draining) begin
+        if (wait_count != DRAIN) begin
+          wait_count <= wait_count + 2'd1;
+        end else begin
+          draining  <= 1'b0;
+          running_q <= 1'b0;
+          done_q    <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // SRAM access, registered
+  reg       wen_q;
+  reg       ren_q;
+  reg [5:0] address_q;
+  reg       write_bit_q;
+  reg       expect_q;
+
+  always @(posedge clk) begin
+    if (!rst_q) begin
+      wen_q       <= 1'b0;
+      ren_q       <= 1'b0;
+      address_q   <= 6'd0;
+      write_bit_q <= 1'b0;
+      expect_q    <= 1'b0;
+    end else begin
+      wen_q       <= running_q && !draining && do_write;
+      ren_q       <= running_q && !draining && do_read;
+      address_q   <= going_down ? ~step : step;
+      write_bit_q <= element[0];
+      expect_q    <= !element[0];
+    end
+  end
+
+  // Compare, one cycle after the read. The mismatch of each SRAM is
+  // registered before it is folded into fail, to keep the SRAM output path
+  // short.
+  reg       check_q;
+  reg       check_expect_q;
+  reg [3:0] mismatch_q;
+  reg [3:0] fail_q;
+
+  wire [3:0] mismatch;
+
+  genvar b;
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : g_compare
+      wire [63:0] word    = bist_rdata[64*b +: 64];
+      wire        any_one = |word;
+      wire        all_one = &word;
+
+      assign mismatch[b] = check_expect_q ? !all_one : any_one;
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (!rst_q) begin
+      check_q        <= 1'b0;
+      check_expect_q <= 1'b0;
+      mismatch_q     <= 4'd0;
+      fail_q         <= 4'd0;
+    end else begin
+      check_q        <= ren_q;
+      check_expect_q <= expect_q;
+      mismatch_q     <= check_q ? mismatch : 4'd0;
+      if (start && !waiting_q && !running_q) begin
+        fail_q <= 4'd0;
+      end else begin
+        fail_q <= fail_q | mismatch_q;
+      end
+    end
+  end
+
+  assign close      = close_q;
+  assign waiting    = waiting_q;
+  assign running    = running_q;
+  assign done       = done_q;
+  assign fail       = fail_q;
+  assign bist_en    = running_q;
+  assign bist_wen   = wen_q;
+  assign bist_waddr = address_q;
+  assign bist_wdata = {64{write_bit_q}};
+  assign bist_ren   = ren_q;
+  assign bist_raddr = address_q;
+
+endmodule
