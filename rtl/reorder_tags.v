@@ -1,0 +1,116 @@
+// Slot tags of the 32 cells of the port.
+// A stored cell keeps its source and the low five bits of its sequence
+// number. All stored cells of a source lie within 32 numbers of its expected
+// one, so these bits find the next cell of a source in one compare.
+module reorder_tags (
+  input  wire       clk,
+  input  wire       rst_n,
+  input  wire       test_mode,
+  input  wire       claim,
+  input  wire       alloc,
+  input  wire [2:0] alloc_src,
+  input  wire [4:0] alloc_seq,
+  output wire [4:0] free_slot,
+  output wire       free_any,
+  input  wire       search,
+  input  wire [2:0] search_src,
+  input  wire [4:0] search_seq,
+  output wire       found,
+  output wire [4:0] found_slot,
+  output wire       found_done,
+  input  wire       done_set,
+  input  wire [4:0] done_slot,
+  input  wire       serve,
+  input  wire [4:0] serve_slot,
+  input  wire       retire,
+  input  wire [4:0] retire_slot
+);
+
+  reg  [31:0] valid;
+  reg  [31:0] serving;
+  reg  [31:0] done;
+  wire [31:0] match;
+  wire [255:0] tag_bits;
+
+  // First free slot
+  wire [31:0] empty = ~valid;
+  wire [31:0] first = empty & (~empty + 32'd1);
+
+  assign free_any = empty != 32'd0;
+
+  wire [31:0] claim_hit = first & {32{claim}};
+  wire [31:0] alloc_hit = first & {32{alloc}};
+  wire [31:0] done_hit;
+  wire [31:0] serve_hit;
+  wire [31:0] retire_hit;
+
+  // Tags are written at every header, also a late one, whose slot stays free.
+  // So the gate does not wait for the late decision.
+  genvar k;
+  generate
+    for (k = 0; k < 32; k = k + 1) begin : g_slot
+      wire      tag_clk;
+      reg [7:0] tag_q;
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .en      (claim_hit[k]),
+        .test_en (test_mode),
+        .gclk    (tag_clk)
+      );
+
+      always @(posedge tag_clk) begin
+        tag_q <= {alloc_src, alloc_seq};
+      end
+
+      assign done_hit[k]   = done_set && done_slot == k;
+      assign serve_hit[k]  = serve && serve_slot == k;
+      assign retire_hit[k] = retire && retire_slot == k;
+
+      assign tag_bits[8*k +: 8] = tag_q;
+      assign match[k] = search && valid[k] && !serving[k] && tag_bits[8*k +: 8] == {search_src, search_seq};
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      valid   <= 32'd0;
+      serving <= 32'd0;
+      done    <= 32'd0;
+    end else begin
+      valid   <= (valid | alloc_hit) & ~retire_hit;
+      serving <= (serving & ~alloc_hit) | serve_hit;
+      done    <= (done & ~alloc_hit) | done_hit;
+    end
+  end
+
+  // Encoders
+  function [4:0] encode (input [31:0] onehot);
+    integer n;
+    begin
+      encode = 5'd0;
+      for (n = 0; n < 32; n = n + 1) begin
+        if (onehot[n]) begin
+          encode = encode | n[4:0];
+        end
+      end
+    end
+  endfunction
+
+  assign free_slot  = encode(first);
+  assign found_slot = encode(match);
+  assign found      = match != 32'd0;
+  assign found_done = (match & (done | done_hit)) != 32'd0;
+
+  // Admission keeps a slot free for every stored cell
+  alloc_claimed : assert property (@(posedge clk) disable iff (!rst_n) alloc |-> claim);
+  alloc_room : assert property (@(posedge clk) disable iff (!rst_n) alloc |-> free_any);
+  match_unique : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(match));
+  serve_complete : assert property (@(posedge clk) disable iff (!rst_n)
+    serve |-> (valid & ~serving & done & serve_hit) != 32'd0);
+  retire_served : assert property (@(posedge clk) disable iff (!rst_n)
+    retire |-> (valid & serving & retire_hit) != 32'd0);
+  done_once : assert property (@(posedge clk) disable iff (!rst_n)
+    done_set |-> (valid & ~done & done_hit) != 32'd0);
+
+endmodule
