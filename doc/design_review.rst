@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later from the plan and the
+requirements alone. Each row is a failing case that the review worked out,
+with the fix now in the specification and the test or run that covers it.
+A covering test that has not run yet says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR1
+     - high
+     - Saturated uniform load with wormhole blocking: a plane output carried
+       about 0.485 beats a cycle against 0.52 needed, so egress came out near
+       0.94 words a cycle.
+     - Stage 1 picks at random among free middle paths with credit. The
+       sprayer grants only to lanes whose stage-1 buffer is empty, and the
+       header waits for data beat 0. BUF_DEPTH is chosen only among depths
+       that pass a plane saturation run.
+     - Plane bench saturation runs at depths 6, 12 and 16, with an ideal
+       sender and with the sprayer's grant rule. Top workload run
+       (``bench_egress_permille`` at least 990).
+   * - DR2
+     - high
+     - An injected drop takes a credit that nothing returns. After 32 drops
+       to one port, the port stops. Returning it at the timeout instead
+       returns a late cell's credit twice.
+     - Each credit returns exactly once: at the egress, at an injected drop
+       (in the cycle of the grant) or at a late drop. The timeout returns
+       none. A late cell takes no slot.
+     - Message model with the conservation invariant. Bench: 40 injected
+       drops on one port, then the saturated workload; a late cell after its
+       timeout.
+   * - DR3
+     - medium
+     - A single flow: release tied to the freed slot either sends the cell
+       in service again or leaves 2 to 3 idle cycles a cell.
+     - In-service tag bit. The expected number advances at release. Slot and
+       credit are freed at the last word.
+     - Release-pipeline model. Bench single-flow run at one word a cycle.
+   * - DR4
+     - high
+     - A 32 um south band beside 28 um SRAMs leaves 520 to 670 tracks for 600
+       to 640 egress wires at the middle of the strip.
+     - South band of about 42 um, SRAMs flush south, a clear channel of about
+       14 um above them. Outline about 750 x 150 um.
+     - Top global route with no overflow in its first full pass (not run
+       yet).
+   * - DR5
+     - medium
+     - All SRAM pins are on the 28 um west edge, so four SRAMs in a row hide
+       three pin edges.
+     - Back-to-back pairs (R0 and MY) with logic on both pin sides.
+     - Floorplan check script in CI (macro orientation and pairs).
+   * - DR6
+     - high
+     - One scan enable with a 2 ns input delay can't reach groups whose edges
+       are 1 to 3 ns apart. A bypassed reset failed the same way.
+     - scan_en0 to scan_en3, each timed against its own group clock. The
+       reset synchronizers are scan flops, and the reset ports are held
+       released in test modes.
+     - Shift-mode setup and hold at both levels. Scan shift simulation with
+       the four staggered clocks (not run yet).
+   * - DR7
+     - high
+     - A core reset alone in mid-cell or mid-stream loses credits or sends a
+       stale half cell under a fresh header.
+     - gnt_ready and egr_ready are low in reset. Credit counts reset to zero,
+       the neighbours clear theirs, and credits are issued afresh. Equal-depth
+       reset pipeline.
+     - Bench: core reset alone in mid-cell and mid-stream at its minimum
+       length, then traffic checked end to end.
+   * - DR8
+     - high
+     - BIST started during traffic overwrites stored cells, which then leave
+       as cells.
+     - A BIST start closes admission for its port and waits for all 32
+       credits. Admission reopens when the test is done.
+     - Bench: BIST under saturated traffic. BIST simulation on the final
+       netlist with a faulty SRAM model (not run yet).
+   * - DR9
+     - medium
+     - A core reset during a cfg read acknowledges with cleared data, and the
+       replayed access answers the next read with old data.
+     - Each reset state is synchronized into the other domain. The cfg side
+       holds the access through a core reset and completes it once.
+     - Bench: each reset at its minimum length in every cycle of a cfg
+       transfer, and both together from a random start state.
+   * - DR10
+     - high
+     - A south-row bump serves about 8 mW, which scales to about 2.6% drop
+       against the top's share of 1.6%.
+     - Split of 0.5% to the tile and 1.9% to the top. Straps sized from a
+       south-row bump, each bump fed at several points under its pad.
+     - Sign-off IR at both levels and the shift-mode IR script (not run
+       yet).
+   * - DR11
+     - medium
+     - About five hold buffers on each of 2,496 SRAM inputs would take about
+       14% of the top's cell area against the 7% target.
+     - SRAM clock pins on the register tree, wmask tied (see also R4 below
+       for the sign of the offset).
+     - Hold-buffer area script after routing (not run yet).
+   * - DR12
+     - medium
+     - A 650 um lane on M2 takes about 610 ps against about 460 ps left in
+       the cycle.
+     - Lanes over about 450 um on M6, the rest on M4, M2 for local nets.
+     - Placed setup at SS on the lane paths.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - One head cell per ingress port: when one egress port runs out of
+       credits, every port whose head is for it stops, and other egress ports
+       run dry. With 32 credits per port and 8 heads in all, the load that
+       fits is about 0.96 words a cycle, against 0.99.
+     - Per-destination requests: ing_req has one bit for each ingress port
+       and destination, and the grant returns the destination (gnt_dest).
+       The sprayer picks round robin among destinations with a credit.
+     - Top workload run (``bench_egress_permille`` at least 990).
+   * - R2
+     - high
+     - A timeout while the expected cell's header has arrived but its data
+       hasn't strands its slot and its credit, if missing means "no complete
+       cell".
+     - Missing means that no slot holds the expected number. A header that
+       takes a slot stops the timer and wins over an expiry in the same
+       cycle.
+     - Message model (with the faulty rule as a switch that must fail).
+       Bench: timeout while the expected cell is arriving.
+   * - R3
+     - medium
+     - After a timeout, a cell held back for thousands of cycles can alias to
+       a future sequence number and be delivered in place of the new cell.
+     - A header is stored only when it is 0 to 31 ahead of the expected
+       number, else it is late. The ingress block sends a granted cell's
+       beats within 256 cycles, which bounds a cell's age in the core below
+       4,096 cycles.
+     - Bench assertions on the 256-cycle rule and on the age of every cell.
+   * - R4
+     - medium
+     - Clocking the SRAMs later than their drivers adds the lateness to the
+       50 ps input hold shortfall on all 2,496 inputs.
+     - The SRAM clock pins are clocked earlier than the registers that drive
+       them, by the hold shortfall at the fast corner, and the write inputs'
+       setup is timed with that earliness in.
+     - Fast-corner hold at the top and the hold-buffer area script (the
+       clock tree is not built yet).
+   * - R5
+     - medium
+     - The plane saturation run had a perfect sender, while the sprayer
+       grants a lane only when its stage-1 buffer is empty, which leaves an
+       idle gap of about 9 cycles a cell.
+     - The plane bench has a second saturation run with the sprayer's grant
+       rule and its register delays.
+     - Plane bench saturation run (b).
