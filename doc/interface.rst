@@ -285,9 +285,15 @@ Each egress port stores 32 cells at most. For each source it expects one
 sequence number, starting at 0 after reset. A cell's header is compared with
 the expected number of its source:
 
-* ``(seq - expected) mod 1024`` from 0 to 31: the cell is stored.
-* 32 or more: the cell is late. It is not stored, its beats are discarded,
+* ``(seq - expected) mod 1024`` from 0 to 63: the cell is stored.
+* 64 or more: the cell is late. It is not stored, its beats are discarded,
   the DROPPED counter of the port counts it, and its credit is returned.
+
+The window is twice the 32 cells in flight because an injected drop returns
+its credit at once: the cells behind the gap can run up to 32 further ahead
+while the timer runs. The host must therefore keep at most 32 injected drops
+of one source and destination waiting for their timeout (one TIMEOUT each,
+one after the other).
 
 A stored cell whose sequence number is the expected one is released when
 complete. Release advances the expected number at once. If no stored or
@@ -299,9 +305,14 @@ holds. A header that takes a slot for the expected number stops the timer,
 and wins over an expiry in the same cycle. A cell whose header has arrived is
 never declared lost.
 
-Since at most 32 cells of one source and destination are in flight, and a
-cell spends at most 4,096 cycles in the core when the ingress block keeps
-its 256-cycle rule, a sequence number can't alias within the window.
+A sequence number can't alias within the window. A cell spends less than
+4,096 cycles in the core when the ingress block keeps its 256-cycle rule.
+In that time the expected number of its source can advance by at most
+4,096 / 8 + 32 = 544 releases (one cell leaves an egress port every 8
+cycles at most, and 32 may be stored), plus one loss for each injected drop
+(one cfg access, at least 88 cycles each, so at most 47) and for each cell
+held in flight (at most 32). That is 623 in all, below the 1,024 - 64 = 960
+at which a stale cell would look like a future one.
 
 Parity
 ------
@@ -406,8 +417,8 @@ the destination counts one. Each bit clears itself when its injection has
 been made, so INJECT reads 0 once both are done. Writing INJECT while an
 injection is armed replaces it.
 
-BIST_START: a start on port d closes admission for d (no further grant for
-that destination), and the port shows waiting until all 32 of its credits
+BIST_START: a start on port d closes admission for d (no further credit is
+taken for that destination; a cell already admitted is still granted), and the port shows waiting until all 32 of its credits
 are back. The March test then runs on the port's four SRAMs (running), and
 done is set and the fail bits written when it ends. Admission reopens in the
 cycle after done is set. A start on a port that is waiting or running is

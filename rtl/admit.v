@@ -138,8 +138,8 @@ module admit (
 
       wire [6:0] credits_wide = {1'b0, credits} + {3'd0, returned} - {6'd0, take};
 
-      credit_ceiling : assert property (@(posedge clk) disable iff (!rst_q) credits_wide <= {1'b0, CREDITS});
-      credit_floor : assert property (@(posedge clk) disable iff (!rst_q) !(take && credits == 6'd0) && !credits_wide[6]);
+      credit_ceiling : assert property (@(posedge clk) disable iff (rst_q !== 1'b1) credits_wide <= {1'b0, CREDITS});
+      credit_floor : assert property (@(posedge clk) disable iff (rst_q !== 1'b1) !(take && credits == 6'd0) && !credits_wide[6]);
     end
   endgenerate
 

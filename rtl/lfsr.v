@@ -17,6 +17,6 @@ module lfsr #(
     end
   end
 
-  state_nonzero : assert property (@(posedge clk) disable iff (!rst_n) state != 0);
+  state_nonzero : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) state != 0);
 
 endmodule

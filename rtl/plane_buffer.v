@@ -123,10 +123,10 @@ module plane_buffer #(
   end
 
   // Credit discipline upstream
-  overflow : assert property (@(posedge clk) disable iff (!rst_n) !(push && count == FULL));
-  pop_valid : assert property (@(posedge clk) disable iff (!rst_n) !(pop && !front_valid));
-  front_count : assert property (@(posedge clk) disable iff (!rst_n) front_valid == (count != 0));
-  front_copy : assert property (@(posedge clk) disable iff (!rst_n)
+  overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && count == FULL));
+  pop_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && !front_valid));
+  front_count : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) front_valid == (count != 0));
+  front_copy : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !front_valid || front_ctrl == {front_beat[17:16], front_beat[2:0]});
 
 endmodule

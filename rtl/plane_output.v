@@ -117,15 +117,15 @@ module plane_output #(
 
       assign credit_ok = count_ok;
 
-      credit_limit : assert property (@(posedge clk) disable iff (!rst_n) count <= FULL);
-      credit_flag : assert property (@(posedge clk) disable iff (!rst_n) count_ok == (count != 0));
+      credit_limit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count <= FULL);
+      credit_flag : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count_ok == (count != 0));
     end else begin : g_free
       assign credit_ok = 1'b1;
     end
   endgenerate
 
-  hold_owner : assert property (@(posedge clk) disable iff (!rst_n)
+  hold_owner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !held || (owner != 0 && (owner & (owner - 1'b1)) == 0));
-  body_only : assert property (@(posedge clk) disable iff (!rst_n) !held || (head_req & owner) == 0);
+  body_only : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !held || (head_req & owner) == 0);
 
 endmodule

@@ -133,6 +133,6 @@ module plane_sw2 #(
 
   assign pop = grant0 | grant1;
 
-  single_output : assert property (@(posedge clk) disable iff (!rst_n) (grant0 & grant1) == 2'b00);
+  single_output : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant0 & grant1) == 2'b00);
 
 endmodule

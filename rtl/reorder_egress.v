@@ -104,7 +104,7 @@ module reorder_egress (
   end
 
   // The egress block holds at most 63 credits
-  credit_range : assert property (@(posedge clk) disable iff (!rst_n) !(credit_q && !issue && credits == 6'd63));
-  pick_room : assert property (@(posedge clk) disable iff (!rst_n) pick |-> !next_valid);
+  credit_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(credit_q && !issue && credits == 6'd63));
+  pick_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pick |-> !next_valid);
 
 endmodule

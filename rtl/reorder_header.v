@@ -1,7 +1,8 @@
 // Header stage: one waiting header a cycle is checked against the window.
 // Input i is fetched at phase i + 6, so its answer is in place at phase i,
 // when bank 0 is first offered to it. The second cycle decides between a slot
-// and a late drop, taking out an advance of the source made in the first.
+// and a late drop. It also tells whether the header holds the expected
+// number, taking out an advance of the source made in the first cycle.
 module reorder_header (
   input  wire        clk,
   input  wire        rst_n,
@@ -14,7 +15,7 @@ module reorder_header (
   output reg         commit,
   output reg  [2:0]  commit_input,
   output reg  [2:0]  commit_src,
-  output reg  [7:0]  commit_tag,
+  output reg  [8:0]  commit_tag,
   output wire        commit_late,
   output wire        commit_first,
   output wire [7:0]  pend_src
@@ -40,7 +41,7 @@ module reorder_header (
     commit_input    <= fetch_input;
     commit_src      <= fetch_src;
     commit_seq_full <= fetch_seq;
-    commit_tag      <= {fetch_src, fetch_seq[4:0]};
+    commit_tag      <= {fetch_src, fetch_seq[5:0]};
     commit_seq_less <= fetch_seq - 10'd1;
     commit_expected <= expected[10*fetch_src +: 10];
     moved           <= advance;
@@ -50,7 +51,10 @@ module reorder_header (
   wire       commit_moved = moved[commit_src];
   wire [9:0] offset = commit_seq_full - commit_expected;
 
-  assign commit_late  = offset[9:5] != 5'd0;
+  // The late test does not take out an advance made in the fetch cycle. That
+  // would only change a header exactly 64 ahead of the old number, which
+  // can't occur while a flow holds at most 32 credits and 32 pending drops.
+  assign commit_late  = offset[9:6] != 4'd0;
   // The expected cell is found by equality, without waiting for the difference
   assign commit_first = commit && (commit_moved ? (commit_seq_less == commit_expected)
                                                : (commit_seq_full == commit_expected));
@@ -70,7 +74,7 @@ module reorder_header (
   assign pend_src = pending;
 
   // The expected number can't pass a waiting header of its own source
-  offset_behind : assert property (@(posedge clk) disable iff (!rst_n)
+  offset_behind : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     commit |-> !(commit_moved && offset == 10'd0));
 
 endmodule

@@ -159,14 +159,14 @@ module reorder_input #(
   end
 
   // A third pending word would let the next beat land on the oldest one
-  ring_overflow : assert property (@(posedge clk) disable iff (!rst_n) pending <= 2'd2);
-  header_alone : assert property (@(posedge clk) disable iff (!rst_n) !(head_beat && hdr_pend));
-  header_aligned : assert property (@(posedge clk) disable iff (!rst_n) head_beat |-> rx_beat == 5'd0);
-  tail_position : assert property (@(posedge clk) disable iff (!rst_n) data_beat |-> beat[18] == (rx_beat == 5'd31));
-  offer_phase : assert property (@(posedge clk) disable iff (!rst_n)
+  ring_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pending <= 2'd2);
+  header_alone : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(head_beat && hdr_pend));
+  header_aligned : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_beat |-> rx_beat == 5'd0);
+  tail_position : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) data_beat |-> beat[18] == (rx_beat == 5'd31));
+  offer_phase : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     offered == (phase == INDEX + {wr_word[1:0], 1'b0}));
-  commit_waited : assert property (@(posedge clk) disable iff (!rst_n) commit |-> hdr_pend);
-  writer_one_behind : assert property (@(posedge clk) disable iff (!rst_n)
+  commit_waited : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) commit |-> hdr_pend);
+  writer_one_behind : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     head_beat |-> (pending == 2'd0 || wr_cell == rx_cell));
 
 endmodule

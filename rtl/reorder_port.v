@@ -83,7 +83,7 @@ module reorder_port #(
   wire        commit;
   wire [2:0]  commit_input;
   wire [2:0]  commit_src;
-  wire [7:0]  commit_tag;
+  wire [8:0]  commit_tag;
   wire        commit_late;
   wire        commit_first;
   wire [4:0]  free_slot;
@@ -176,7 +176,7 @@ module reorder_port #(
   // Slots
   wire       search;
   wire [2:0] search_src;
-  wire [4:0] search_seq;
+  wire [5:0] search_seq;
   wire       found;
   wire [4:0] found_slot;
   wire       found_done;
@@ -191,8 +191,8 @@ module reorder_port #(
     .test_mode   (test_mode),
     .claim       (commit),
     .alloc       (store),
-    .alloc_src   (commit_tag[7:5]),
-    .alloc_seq   (commit_tag[4:0]),
+    .alloc_src   (commit_tag[8:6]),
+    .alloc_seq   (commit_tag[5:0]),
     .free_slot   (free_slot),
     .free_any    (free_any),
     .search      (search),
@@ -351,11 +351,11 @@ module reorder_port #(
     end
   end
 
-  phase_copy : assert property (@(posedge clk) disable iff (!run) phase_xbar == phase);
+  phase_copy : assert property (@(posedge clk) disable iff (run !== 1'b1) phase_xbar == phase);
 
   // The BIST owns the banks only while the port is empty
-  bist_idle : assert property (@(posedge clk) disable iff (!run) bist_en |-> (bank_wen == 4'd0 && ren == 4'd0));
-  slot_for_store : assert property (@(posedge clk) disable iff (!run) store |-> free_any);
+  bist_idle : assert property (@(posedge clk) disable iff (run !== 1'b1) bist_en |-> (bank_wen == 4'd0 && ren == 4'd0));
+  slot_for_store : assert property (@(posedge clk) disable iff (run !== 1'b1) store |-> free_any);
 
 `ifndef SYNTHESIS
   // A complete cell holding its source's expected number is chosen within two cycles
@@ -366,7 +366,7 @@ module reorder_port #(
     for (s = 0; s < 8; s = s + 1) begin
       for (t = 0; t < 32; t = t + 1) begin
         if (u_tags.valid[t] && !u_tags.serving[t] && u_tags.done[t]
-            && u_tags.tag_bits[8*t +: 8] == {s[2:0], expected[10*s +: 5]}) begin
+            && u_tags.tag_bits[9*t +: 9] == {s[2:0], expected[10*s +: 6]}) begin
           ready[s] = 1'b1;
         end
       end
@@ -375,7 +375,7 @@ module reorder_port #(
 
   wire waiting = ready != 8'd0 && room && !pick;
 
-  prompt_choice : assert property (@(posedge clk) disable iff (!run)
+  prompt_choice : assert property (@(posedge clk) disable iff (run !== 1'b1)
     !(waiting && $past(waiting) && $past(waiting, 2)));
 
   // With a credit held and a ready cell five cycles old, a word leaves every cycle
@@ -388,7 +388,7 @@ module reorder_port #(
     end
   end
 
-  steady_stream : assert property (@(posedge clk) disable iff (!run)
+  steady_stream : assert property (@(posedge clk) disable iff (run !== 1'b1)
     (ready_age == 3'd5 && u_egress.credits != 6'd0) |-> u_egress.issue);
 `endif
 

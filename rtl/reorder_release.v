@@ -22,7 +22,7 @@ module reorder_release (
   output wire [7:0]  advance,
   output reg         search,
   output reg  [2:0]  search_src,
-  output reg  [4:0]  search_seq,
+  output reg  [5:0]  search_seq,
   output wire        pick,
   output wire [4:0]  pick_slot,
   output wire        lost
@@ -88,16 +88,16 @@ module reorder_release (
 
   reg [4:0] pick_slot_or;
   reg [2:0] advance_src;
-  reg [4:0] advance_seq;
+  reg [5:0] advance_seq;
   integer n;
   always @* begin
     pick_slot_or = 5'd0;
     advance_src  = 3'd0;
-    advance_seq  = 5'd0;
+    advance_seq  = 6'd0;
     for (n = 0; n < 8; n = n + 1) begin
       pick_slot_or = pick_slot_or | (next_slot[5*n +: 5] & {5{chosen[n]}});
       advance_src  = advance_src | (n[2:0] & {3{advance[n]}});
-      advance_seq  = advance_seq | (expected_inc[10*n +: 5] & {5{advance[n]}});
+      advance_seq  = advance_seq | (expected_inc[10*n +: 6] & {6{advance[n]}});
     end
   end
 
@@ -208,14 +208,14 @@ module reorder_release (
       end
 
       // A header of the expected number never meets an advance of its source
-      first_alone : assert property (@(posedge clk) disable iff (!rst_n) !(first && advance[s]));
-      first_new : assert property (@(posedge clk) disable iff (!rst_n) first |-> !(known[s] && present[s]));
-      answer_alone : assert property (@(posedge clk) disable iff (!rst_n) !(answer && advance[s]));
-      search_prompt : assert property (@(posedge clk) disable iff (!rst_n) $past(advance[s], 2) |-> known[s]);
-      stored_range : assert property (@(posedge clk) disable iff (!rst_n) count <= 6'd32);
+      first_alone : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(first && advance[s]));
+      first_new : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) first |-> !(known[s] && present[s]));
+      answer_alone : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(answer && advance[s]));
+      search_prompt : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(advance[s], 2) |-> known[s]);
+      stored_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count <= 6'd32);
     end
   endgenerate
 
-  one_advance : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(advance));
+  one_advance : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(advance));
 
 endmodule

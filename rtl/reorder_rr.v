@@ -21,8 +21,8 @@ module reorder_rr (
     end
   end
 
-  grant_onehot : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant));
-  grant_granted : assert property (@(posedge clk) disable iff (!rst_n) (grant & ~req) == 8'd0);
-  grant_some : assert property (@(posedge clk) disable iff (!rst_n) (req != 8'd0) == (grant != 8'd0));
+  grant_onehot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(grant));
+  grant_granted : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant & ~req) == 8'd0);
+  grant_some : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (req != 8'd0) == (grant != 8'd0));
 
 endmodule

@@ -1,7 +1,8 @@
 // Slot tags of the 32 cells of the port.
-// A stored cell keeps its source and the low five bits of its sequence
-// number. All stored cells of a source lie within 32 numbers of its expected
-// one, so these bits find the next cell of a source in one compare.
+// A stored cell keeps its source and the low six bits of its sequence
+// number. All stored cells of a source lie within the 64 numbers of the
+// window from its expected one, so these bits find the next cell of a source
+// in one compare.
 module reorder_tags (
   input  wire       clk,
   input  wire       rst_n,
@@ -9,12 +10,12 @@ module reorder_tags (
   input  wire       claim,
   input  wire       alloc,
   input  wire [2:0] alloc_src,
-  input  wire [4:0] alloc_seq,
+  input  wire [5:0] alloc_seq,
   output wire [4:0] free_slot,
   output wire       free_any,
   input  wire       search,
   input  wire [2:0] search_src,
-  input  wire [4:0] search_seq,
+  input  wire [5:0] search_seq,
   output wire       found,
   output wire [4:0] found_slot,
   output wire       found_done,
@@ -30,7 +31,7 @@ module reorder_tags (
   reg  [31:0] serving;
   reg  [31:0] done;
   wire [31:0] match;
-  wire [255:0] tag_bits;
+  wire [287:0] tag_bits;
 
   // First free slot
   wire [31:0] empty = ~valid;
@@ -50,7 +51,7 @@ module reorder_tags (
   generate
     for (k = 0; k < 32; k = k + 1) begin : g_slot
       wire      tag_clk;
-      reg [7:0] tag_q;
+      reg [8:0] tag_q;
 
       clock_gate u_gate (
         .clk     (clk),
@@ -67,8 +68,8 @@ module reorder_tags (
       assign serve_hit[k]  = serve && serve_slot == k;
       assign retire_hit[k] = retire && retire_slot == k;
 
-      assign tag_bits[8*k +: 8] = tag_q;
-      assign match[k] = search && valid[k] && !serving[k] && tag_bits[8*k +: 8] == {search_src, search_seq};
+      assign tag_bits[9*k +: 9] = tag_q;
+      assign match[k] = search && valid[k] && !serving[k] && tag_bits[9*k +: 9] == {search_src, search_seq};
     end
   endgenerate
 
@@ -103,14 +104,14 @@ module reorder_tags (
   assign found_done = (match & (done | done_hit)) != 32'd0;
 
   // Admission keeps a slot free for every stored cell
-  alloc_claimed : assert property (@(posedge clk) disable iff (!rst_n) alloc |-> claim);
-  alloc_room : assert property (@(posedge clk) disable iff (!rst_n) alloc |-> free_any);
-  match_unique : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(match));
-  serve_complete : assert property (@(posedge clk) disable iff (!rst_n)
+  alloc_claimed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) alloc |-> claim);
+  alloc_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) alloc |-> free_any);
+  match_unique : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(match));
+  serve_complete : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     serve |-> (valid & ~serving & done & serve_hit) != 32'd0);
-  retire_served : assert property (@(posedge clk) disable iff (!rst_n)
+  retire_served : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     retire |-> (valid & serving & retire_hit) != 32'd0);
-  done_once : assert property (@(posedge clk) disable iff (!rst_n)
+  done_once : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     done_set |-> (valid & ~done & done_hit) != 32'd0);
 
 endmodule

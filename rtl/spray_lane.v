@@ -128,11 +128,11 @@ module spray_lane #(
     end
   end
 
-  grant_when_idle : assert property (@(posedge clk) disable iff (!rst_n) !grant || !busy);
-  beat_without_cell : assert property (@(posedge clk) disable iff (!rst_n) !in_valid || busy);
-  credit_limit : assert property (@(posedge clk) disable iff (!rst_n) plane_credits <= FULL);
-  credit_return : assert property (@(posedge clk) disable iff (!rst_n) !(credit_in && !send && plane_credits == FULL));
-  header_check : assert property (@(posedge clk) disable iff (!rst_n) !busy || header_parity == ^header);
-  credit_overlap : assert property (@(posedge clk) disable iff (!rst_n) !(pop && init_credit));
+  grant_when_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !grant || !busy);
+  beat_without_cell : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !in_valid || busy);
+  credit_limit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) plane_credits <= FULL);
+  credit_return : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(credit_in && !send && plane_credits == FULL));
+  header_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !busy || header_parity == ^header);
+  credit_overlap : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && init_credit));
 
 endmodule

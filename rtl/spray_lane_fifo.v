@@ -60,7 +60,7 @@ module spray_lane_fifo #(
     end
   end
 
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(push && count == FULL));
-  no_underflow : assert property (@(posedge clk) disable iff (!rst_n) !pop || front_valid);
+  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && count == FULL));
+  no_underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pop || front_valid);
 
 endmodule

@@ -21,6 +21,6 @@ module spray_lfsr #(
   // apart, so each grant sees three fresh bits.
   assign value = state[2:0];
 
-  seed_nonzero : assert property (@(posedge clk) disable iff (!rst_n) state != 16'd0);
+  seed_nonzero : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) state != 16'd0);
 
 endmodule

@@ -285,10 +285,10 @@ module spray_port #(
     end
   endgenerate
 
-  one_request : assert property (@(posedge clk) disable iff (!rst_q) !(waiting && held));
-  answer_expected : assert property (@(posedge clk) disable iff (!rst_q) !adm_rsp_q || waiting);
-  grant_spacing : assert property (@(posedge clk) disable iff (!rst_q)
+  one_request : assert property (@(posedge clk) disable iff (rst_q !== 1'b1) !(waiting && held));
+  answer_expected : assert property (@(posedge clk) disable iff (rst_q !== 1'b1) !adm_rsp_q || waiting);
+  grant_spacing : assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
     !gnt_valid_q || !($past(gnt_valid_q, 1) || $past(gnt_valid_q, 2) || $past(gnt_valid_q, 3)));
-  plane_eligible : assert property (@(posedge clk) disable iff (!rst_q) !grant_now || (plane_pick & eligible) != 8'd0);
+  plane_eligible : assert property (@(posedge clk) disable iff (rst_q !== 1'b1) !grant_now || (plane_pick & eligible) != 8'd0);
 
 endmodule
