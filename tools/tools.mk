@@ -1,0 +1,23 @@
+# Tool commands and options, included by the top Makefile
+
+SYNTH  := gatesyn
+PNR    := laypnr
+SIM    := poppy
+EQUIV  := eqcheck
+VIEWER := openroad
+
+# Every run is pinned to this many threads, so that two runs fit side by side
+THREADS ?= 8
+
+# Synthesis: tools/synth.tcl reads its settings from the environment.
+# $(1) level folder
+SYNTH_RUN = $(SYNTH) tools/synth.tcl > $(1)/1_synth.log 2>&1 \
+  || { tail -n 30 $(1)/1_synth.log; exit 1; }
+
+# Layout: one session a stage. $(1) script, $(2) log
+PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null 2>&1 \
+  || { tail -n 30 $(2); exit 1; }
+
+# Pictures are drawn by the viewer from a DEF. $(1) script, $(2) log
+VIEW_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -threads $(THREADS) -exit \
+  -log $(2) $(1) > /dev/null 2>&1 || { tail -n 30 $(2); exit 1; }
