@@ -1,0 +1,204 @@
+# duitama-bfe build: the plane tile, then the top
+
+.DEFAULT_GOAL := flow
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+include tools/tools.mk
+-include tb/bench.mk
+-include tb/plane_bench.mk
+-include model/model.mk
+
+BUILD := build
+
+# Kit
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := LVT RVT SLVT
+
+# $(1) corner tag (SS, TT, FF)
+cell_libs = $(foreach vt,$(VTS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(wildcard $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_*.lib.gz) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+export SLOW_LIBS := $(call cell_libs,SS)
+export FAST_LIBS := $(call cell_libs,FF)
+export TYP_LIBS  := $(call cell_libs,TT)
+
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# The platform's congestion list, plus every flop that has no scan twin
+# (DFFHQx4, DFFLQx4, the set-reset flop) and the latches
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx*
+
+export THREADS
+export FLOW_DIR := flow
+
+# A stage runs again only when the content of its inputs or its settings
+# changes. The sum of both is kept beside its outputs, so that a reused build
+# folder skips what is unchanged, whatever the files' dates.
+# $(1) stamp, $(2) inputs, $(3) settings, $(4) outputs, $(5) command
+define stage
+	@mkdir -p $(dir $(1))
+	@name=$(basename $(1)); \
+	sum=$$( { echo "$(strip $(3))"; sha1sum $(2) | cut -c1-40; } | sha1sum | cut -c1-40 ); \
+	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ] && $(foreach out,$(4),[ -s $(out) ] &&) true; then \
+	  echo "$$name: inputs unchanged, kept"; \
+	else \
+	  rm -f $(1); \
+	  echo "$$name: running"; \
+	  start=$$(date +%s); \
+	  $(5); \
+	  for out in $(4); do \
+	    [ -s $$out ] || { echo "$$name: $$out was not written"; exit 1; }; \
+	  done; \
+	  echo "$$sum" > $(1); \
+	  echo "$$name: $$(( $$(date +%s) - start )) s" | tee -a $(dir $(1))times.txt; \
+	fi
+endef
+
+# ---------------------------------------------------------------------------
+# Plane tile
+
+PLANE := $(BUILD)/plane
+PLANE_RTL := $(addprefix rtl/,plane.v plane_sw2.v plane_sw4.v plane_buffer.v \
+  plane_output.v lfsr.v clock_gate.v) rtl/bfe_defs.vh
+PLANE_SDC := constraints/plane/func.sdc
+PLANE_SDC_FILES := $(PLANE_SDC) constraints/plane/common.sdc
+PLANE_FLOW := $(wildcard $(FLOW_DIR)/common/*.tcl)
+
+plane_env = RESULTS=$(PLANE) DESIGN=plane SDC_FILE=$(PLANE_SDC)
+
+.PHONY: synth-plane floorplan-plane pdn-plane place-plane views-plane
+
+synth-plane:
+	$(call stage,$(PLANE)/1_synth.sha1, \
+	  $(PLANE_RTL) $(PLANE_SDC_FILES) tools/synth.tcl, \
+	  $(SLOW_LIBS) $(DONT_USE), \
+	  $(PLANE)/1_synth.v, \
+	  SYNTH_TOP=plane SYNTH_OUT=$(PLANE) SYNTH_SOURCES="$(filter %.v,$(PLANE_RTL))" \
+	  SYNTH_INCLUDE=rtl SYNTH_SDC=$(PLANE_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	  SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
+	  SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(THREADS) \
+	  $(call SYNTH_RUN,$(PLANE)))
+
+floorplan-plane: synth-plane
+	$(call stage,$(PLANE)/2_floorplan.sha1, \
+	  $(PLANE)/1_synth.v $(PLANE_SDC_FILES) $(FLOW_DIR)/plane/floorplan.tcl \
+	  $(FLOW_DIR)/scan_swap.tcl $(PLANE_FLOW), \
+	  $(SLOW_LIBS) $(DONT_USE), \
+	  $(PLANE)/2_floorplan.odb, \
+	  $(plane_env) $(call PNR_RUN,$(FLOW_DIR)/plane/floorplan.tcl,$(PLANE)/2_floorplan.log))
+
+pdn-plane: floorplan-plane
+	$(call stage,$(PLANE)/3_pdn.sha1, \
+	  $(PLANE)/2_floorplan.odb $(FLOW_DIR)/plane/pdn.tcl $(PLANE_FLOW), \
+	  , \
+	  $(PLANE)/3_pdn.odb, \
+	  $(plane_env) $(call PNR_RUN,$(FLOW_DIR)/plane/pdn.tcl,$(PLANE)/3_pdn.log))
+
+place-plane: pdn-plane
+	$(call stage,$(PLANE)/4_place.sha1, \
+	  $(PLANE)/3_pdn.odb $(PLANE_SDC_FILES) $(FLOW_DIR)/plane/place.tcl $(PLANE_FLOW), \
+	  $(SLOW_LIBS) $(DONT_USE), \
+	  $(PLANE)/4_place.odb $(PLANE)/4_place.def, \
+	  $(plane_env) $(call PNR_RUN,$(FLOW_DIR)/plane/place.tcl,$(PLANE)/4_place.log))
+
+# Abstract and timing views of the placed tile for the top, one session a
+# corner, from the constraints without the driving cell
+views-plane: place-plane
+	$(call stage,$(PLANE)/5_views.sha1, \
+	  $(PLANE)/4_place.odb $(PLANE_SDC_FILES) $(FLOW_DIR)/plane/views.tcl $(PLANE_FLOW), \
+	  $(SLOW_LIBS) $(FAST_LIBS) $(TYP_LIBS), \
+	  $(PLANE)/plane.lef $(PLANE)/plane_slow.lib $(PLANE)/plane_fast.lib $(PLANE)/plane_typ.lib, \
+	  for corner in slow fast typ; do \
+	    $(plane_env) SDC_NO_DRIVER=1 VIEW_CORNER=$$corner \
+	    $(call PNR_RUN,$(FLOW_DIR)/plane/views.tcl,$(PLANE)/5_views_$$corner.log); \
+	  done)
+
+# ---------------------------------------------------------------------------
+# Top
+
+BFE := $(BUILD)/bfe
+BFE_SDC := constraints/bfe/func.sdc
+BFE_SDC_FILES := $(BFE_SDC) constraints/bfe/common.sdc
+PLANE_ONLY := $(addprefix rtl/,plane.v plane_sw2.v plane_sw4.v plane_buffer.v plane_output.v lfsr.v)
+BFE_RTL := $(filter-out $(PLANE_ONLY),$(wildcard rtl/*.v)) rtl/bfe_defs.vh
+BFE_MACRO_LEFS := $(SRAM_LEF) $(PLANE)/plane.lef
+BFE_MACRO_LIBS := $(SRAM_LIB) $(PLANE)/plane_slow.lib
+
+bfe_env = RESULTS=$(BFE) DESIGN=bfe SDC_FILE=$(BFE_SDC) PLANE_RESULTS=$(PLANE)
+
+.PHONY: synth-bfe floorplan-bfe pdn-bfe place-bfe
+
+# The tiles are black boxes with the timing view of the placed tile. Clock
+# muxes are built apart, so that case analysis can select them. In
+# functional mode the cfg clock mux passes cfg_clk alone, and synthesis
+# learns that from a cut between the two clocks.
+BFE_SYNTH_MUXES := SYNTH_KEEP_MODULES=clock_mux SYNTH_UNRELATED_CLOCKS="core_clk cfg_clk"
+
+synth-bfe: views-plane
+	$(call stage,$(BFE)/1_synth.sha1, \
+	  $(BFE_RTL) $(BFE_SDC_FILES) $(BFE_MACRO_LIBS) tools/synth.tcl, \
+	  $(SLOW_LIBS) $(DONT_USE) $(BFE_SYNTH_MUXES), \
+	  $(BFE)/1_synth.v, \
+	  $(BFE_SYNTH_MUXES) SYNTH_TOP=bfe SYNTH_OUT=$(BFE) SYNTH_SOURCES="$(filter %.v,$(BFE_RTL))" \
+	  SYNTH_INCLUDE=rtl SYNTH_SDC=$(BFE_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	  SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(BFE_MACRO_LIBS)" \
+	  SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(BFE_MACRO_LEFS)" \
+	  SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(THREADS) \
+	  $(call SYNTH_RUN,$(BFE)))
+
+floorplan-bfe: synth-bfe
+	$(call stage,$(BFE)/2_floorplan.sha1, \
+	  $(BFE)/1_synth.v $(BFE_MACRO_LEFS) $(BFE_MACRO_LIBS) $(BFE_SDC_FILES) \
+	  $(FLOW_DIR)/bfe/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl $(PLANE_FLOW), \
+	  $(SLOW_LIBS) $(DONT_USE), \
+	  $(BFE)/2_floorplan.odb, \
+	  $(bfe_env) $(call PNR_RUN,$(FLOW_DIR)/bfe/floorplan.tcl,$(BFE)/2_floorplan.log))
+
+pdn-bfe: floorplan-bfe
+	$(call stage,$(BFE)/3_pdn.sha1, \
+	  $(BFE)/2_floorplan.odb $(FLOW_DIR)/bfe/pdn.tcl $(PLANE_FLOW), \
+	  , \
+	  $(BFE)/3_pdn.odb, \
+	  $(bfe_env) $(call PNR_RUN,$(FLOW_DIR)/bfe/pdn.tcl,$(BFE)/3_pdn.log))
+
+place-bfe: pdn-bfe
+	$(call stage,$(BFE)/4_place.sha1, \
+	  $(BFE)/3_pdn.odb $(BFE_MACRO_LIBS) $(BFE_SDC_FILES) $(FLOW_DIR)/bfe/place.tcl $(PLANE_FLOW), \
+	  $(SLOW_LIBS) $(DONT_USE), \
+	  $(BFE)/4_place.odb $(BFE)/4_place.def, \
+	  $(bfe_env) $(call PNR_RUN,$(FLOW_DIR)/bfe/place.tcl,$(BFE)/4_place.log))
+
+# ---------------------------------------------------------------------------
+# Pictures of the placed layouts
+
+.PHONY: pictures picture-plane picture-bfe
+
+picture-plane: place-plane
+	$(call stage,$(PLANE)/picture.sha1, \
+	  $(PLANE)/4_place.def $(FLOW_DIR)/picture.tcl, 0.04, \
+	  $(PLANE)/4_place.png, \
+	  DEF_FILE=$(PLANE)/4_place.def IMAGE_FILE=$(PLANE)/4_place.png EXTRA_LEFS= IMAGE_RESOLUTION=0.04 \
+	  $(call VIEW_RUN,$(FLOW_DIR)/picture.tcl,$(PLANE)/picture.log))
+
+picture-bfe: place-bfe
+	$(call stage,$(BFE)/picture.sha1, \
+	  $(BFE)/4_place.def $(BFE_MACRO_LEFS) $(FLOW_DIR)/picture.tcl, 0.1, \
+	  $(BFE)/4_place.png, \
+	  DEF_FILE=$(BFE)/4_place.def IMAGE_FILE=$(BFE)/4_place.png EXTRA_LEFS="$(BFE_MACRO_LEFS)" \
+	  IMAGE_RESOLUTION=0.1 \
+	  $(call VIEW_RUN,$(FLOW_DIR)/picture.tcl,$(BFE)/picture.log))
+
+pictures: picture-plane picture-bfe
+
+.PHONY: flow
+
+flow: synth-plane floorplan-plane place-plane views-plane synth-bfe floorplan-bfe place-bfe pictures

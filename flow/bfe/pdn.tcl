@@ -1,0 +1,96 @@
+# Core top power grid: rails and M5/M6 straps among the cells, M7 straps
+# down to the tiles and the rails, an M8/M9 mesh under the bumps
+
+source $::env(FLOW_DIR)/common/kit.tcl
+read_kit slow [list $::env(SRAM_LEF) $::env(PLANE_RESULTS)/plane.lef]
+read_db $::env(RESULTS)/2_floorplan.odb
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Bumps stand on a 50 um grid, VDD where row and column add up to an even
+# number. M9 straps run in VDD/VSS pairs under each bump column and M8
+# straps under each bump row, so that every bump lands on a strap of its net.
+set bump_pitch 50.0
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set bump_x0 [expr {fmod($die_width, $bump_pitch) / 2.0 + $bump_pitch / 2.0}]
+set bump_y0 [expr {fmod($die_height, $bump_pitch) / 2.0 + $bump_pitch / 2.0}]
+set mesh_width 1.6
+set mesh_spacing 2.0
+set mesh_offset [expr {$mesh_width / 2.0 + $mesh_spacing / 2.0}]
+
+# The M7 straps cross every M6 strap of the tiles and reach the rails of
+# the top through M6 and M5.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.56 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -starts_with POWER \
+  -offset [expr {$bump_y0 - $mesh_offset - $mesh_width / 2.0}]
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -starts_with POWER \
+  -offset [expr {$bump_x0 - $mesh_offset - $mesh_width / 2.0}]
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Cut pitches keep the V6 and V8 arrays at the spacing the rules ask for
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Tiles: the top's M7 lands on their M6 supply pins
+define_pdn_grid -name tiles -macro -cells plane -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMs: M5 straps over their M4 supply pins, joined to the M6 above
+define_pdn_grid -name srams -macro -cells fakeregfile_64x64 -voltage_domains CORE \
+  -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+
+pdngen
+
+# Bumps, as supply pins on M9
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+    $bterm setSpecial
+  }
+  set terms($net_name) $bterm
+}
+set m9 [[ord::get_db_tech] findLayer M9]
+set bumps 0
+for {set row 0} {$bump_y0 + $row * $bump_pitch < $die_height} {incr row} {
+  for {set column 0} {$bump_x0 + $column * $bump_pitch < $die_width} {incr column} {
+    if {($row + $column) % 2 == 0} {
+      set net_name VDD
+      set x [expr {$bump_x0 + $column * $bump_pitch - $mesh_offset}]
+    } else {
+      set net_name VSS
+      set x [expr {$bump_x0 + $column * $bump_pitch + $mesh_offset}]
+    }
+    set y [expr {$bump_y0 + $row * $bump_pitch}]
+    set pin [odb::dbBPin_create $terms($net_name)]
+    odb::dbBox_create $pin $m9 [expr {round(($x - $mesh_width / 2.0) * $dbu)}] \
+      [expr {round(($y - 2.0) * $dbu)}] [expr {round(($x + $mesh_width / 2.0) * $dbu)}] \
+      [expr {round(($y + 2.0) * $dbu)}]
+    $pin setPlacementStatus FIRM
+    incr bumps
+  }
+}
+puts "bumps: $bumps"
+
+write_db $::env(RESULTS)/3_pdn.odb
