@@ -1,8 +1,7 @@
 // Slot tags of the 32 cells of the port.
 // A stored cell keeps its source and the low six bits of its sequence
-// number. All stored cells of a source lie within the 64 numbers of the
-// window from its expected one, so these bits find the next cell of a source
-// in one compare.
+// number. The stored cells of a source lie less than 64 numbers ahead of its
+// expected one, so these bits find the next cell of a source in one compare.
 module reorder_tags (
   input  wire       clk,
   input  wire       rst_n,
