@@ -43,23 +43,8 @@ foreach box [setting SYNTH_BLACKBOXES] {
 }
 read_rtl {*}$rtl_options {*}[setting SYNTH_SOURCES]
 
-# Modules built alone behind their ports, such as clock muxes, whose logic
-# must not merge with its neighbours, or timing could not select the mux
-foreach module [setting SYNTH_KEEP_MODULES] {
-  set_keep_hierarchy -ports $module
-}
-
 # The constraints source sdc.tcl from outside their own folder
 read_sdc -read_dir [setting SYNTH_SDC_DIR] [setting SYNTH_SDC]
-
-# Case analysis cuts paths here but does not select a clock mux, so a clock
-# that reaches registers only through an unselected mux input is timed there
-# too. Paths between such clocks are cut for synthesis alone; the crossings
-# behind them are two-flop synchronizers.
-foreach {launch capture} [setting SYNTH_UNRELATED_CLOCKS] {
-  set_false_path -from [get_clocks $launch] -to [get_clocks $capture]
-  set_false_path -from [get_clocks $capture] -to [get_clocks $launch]
-}
 
 synthesize
 

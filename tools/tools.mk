@@ -14,6 +14,9 @@ THREADS ?= 8
 SYNTH_RUN = $(SYNTH) tools/synth.tcl > $(1)/1_synth.log 2>&1 \
   || { tail -n 30 $(1)/1_synth.log; exit 1; }
 
+# Commands that laypnr has beyond OpenROAD's, which the layout scripts call
+export PNR_HOOKS := tools/pnr_hooks.tcl
+
 # Layout: one session a stage. $(1) script, $(2) log
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null 2>&1 \
   || { tail -n 30 $(2); exit 1; }

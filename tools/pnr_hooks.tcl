@@ -1,0 +1,27 @@
+# laypnr's own commands, which the layout scripts reach through these procs
+
+# Repair effort and the area that one percent of the period is worth. At
+# the top, setup repair at normal effort and the default price kept the
+# BUFx2 chains of slew repair on the long lanes and missed by up to 320 ps.
+proc set_repair_effort {effort area_per_period} {
+  set_effort $effort
+  set_opt_config -area_per_period $area_per_period
+}
+
+# Buffers of every net planned anew for timing. Slew repair leaves chains
+# of BUFx2 on the long lanes (about 1.5 ps/um), and setup repair sometimes
+# takes back its own rebuffering and keeps them.
+proc rebuffer_for_timing {} {
+  rsz::fully_rebuffer NULL
+}
+
+# Routing layers of single nets, which the routers and the estimates keep to
+proc set_net_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
+
+# Trial global route of a copy of the placement. Returns 1 if it will route
+# and writes the crowded places, the worst first, as a DRC report.
+proc check_routes {report} {
+  return [check_routability -report_file $report]
+}
