@@ -63,6 +63,9 @@ define stage
 	fi
 endef
 
+# Every layout stage also reads the shared procedures and the tool's hooks
+LAYOUT_COMMON := $(wildcard $(FLOW_DIR)/common/*.tcl) $(PNR_HOOKS)
+
 # ---------------------------------------------------------------------------
 # Plane tile
 
@@ -71,7 +74,6 @@ PLANE_RTL := $(addprefix rtl/,plane.v plane_sw2.v plane_sw4.v plane_buffer.v \
   plane_output.v lfsr.v clock_gate.v) rtl/bfe_defs.vh
 PLANE_SDC := constraints/plane/func.sdc
 PLANE_SDC_FILES := $(PLANE_SDC) constraints/plane/common.sdc
-PLANE_FLOW := $(wildcard $(FLOW_DIR)/common/*.tcl)
 
 plane_env = RESULTS=$(PLANE) DESIGN=plane SDC_FILE=$(PLANE_SDC)
 
@@ -91,21 +93,21 @@ synth-plane:
 floorplan-plane: synth-plane
 	$(call stage,$(PLANE)/2_floorplan.sha1, \
 	  $(PLANE)/1_synth.v $(PLANE_SDC_FILES) $(FLOW_DIR)/plane/floorplan.tcl \
-	  $(FLOW_DIR)/scan_swap.tcl $(PLANE_FLOW), \
+	  $(FLOW_DIR)/scan_swap.tcl $(LAYOUT_COMMON), \
 	  $(SLOW_LIBS) $(DONT_USE), \
 	  $(PLANE)/2_floorplan.odb, \
 	  $(plane_env) $(call PNR_RUN,$(FLOW_DIR)/plane/floorplan.tcl,$(PLANE)/2_floorplan.log))
 
 pdn-plane: floorplan-plane
 	$(call stage,$(PLANE)/3_pdn.sha1, \
-	  $(PLANE)/2_floorplan.odb $(FLOW_DIR)/plane/pdn.tcl $(PLANE_FLOW), \
+	  $(PLANE)/2_floorplan.odb $(FLOW_DIR)/plane/pdn.tcl $(LAYOUT_COMMON), \
 	  , \
 	  $(PLANE)/3_pdn.odb, \
 	  $(plane_env) $(call PNR_RUN,$(FLOW_DIR)/plane/pdn.tcl,$(PLANE)/3_pdn.log))
 
 place-plane: pdn-plane
 	$(call stage,$(PLANE)/4_place.sha1, \
-	  $(PLANE)/3_pdn.odb $(PLANE_SDC_FILES) $(FLOW_DIR)/plane/place.tcl $(PLANE_FLOW), \
+	  $(PLANE)/3_pdn.odb $(PLANE_SDC_FILES) $(FLOW_DIR)/plane/place.tcl $(LAYOUT_COMMON), \
 	  $(SLOW_LIBS) $(DONT_USE), \
 	  $(PLANE)/4_place.odb $(PLANE)/4_place.def, \
 	  $(plane_env) $(call PNR_RUN,$(FLOW_DIR)/plane/place.tcl,$(PLANE)/4_place.log))
@@ -114,7 +116,7 @@ place-plane: pdn-plane
 # corner, from the constraints without the driving cell
 views-plane: place-plane
 	$(call stage,$(PLANE)/5_views.sha1, \
-	  $(PLANE)/4_place.odb $(PLANE_SDC_FILES) $(FLOW_DIR)/plane/views.tcl $(PLANE_FLOW), \
+	  $(PLANE)/4_place.odb $(PLANE_SDC_FILES) $(FLOW_DIR)/plane/views.tcl $(LAYOUT_COMMON), \
 	  $(SLOW_LIBS) $(FAST_LIBS) $(TYP_LIBS), \
 	  $(PLANE)/plane.lef $(PLANE)/plane_slow.lib $(PLANE)/plane_fast.lib $(PLANE)/plane_typ.lib, \
 	  for corner in slow fast typ; do \
@@ -137,18 +139,13 @@ bfe_env = RESULTS=$(BFE) DESIGN=bfe SDC_FILE=$(BFE_SDC) PLANE_RESULTS=$(PLANE)
 
 .PHONY: synth-bfe floorplan-bfe pdn-bfe place-bfe
 
-# The tiles are black boxes with the timing view of the placed tile. Clock
-# muxes are built apart, so that case analysis can select them. In
-# functional mode the cfg clock mux passes cfg_clk alone, and synthesis
-# learns that from a cut between the two clocks.
-BFE_SYNTH_MUXES := SYNTH_KEEP_MODULES=clock_mux SYNTH_UNRELATED_CLOCKS="core_clk cfg_clk"
-
+# The tiles are black boxes with the timing view of the placed tile
 synth-bfe: views-plane
 	$(call stage,$(BFE)/1_synth.sha1, \
 	  $(BFE_RTL) $(BFE_SDC_FILES) $(BFE_MACRO_LIBS) tools/synth.tcl, \
-	  $(SLOW_LIBS) $(DONT_USE) $(BFE_SYNTH_MUXES), \
+	  $(SLOW_LIBS) $(DONT_USE), \
 	  $(BFE)/1_synth.v, \
-	  $(BFE_SYNTH_MUXES) SYNTH_TOP=bfe SYNTH_OUT=$(BFE) SYNTH_SOURCES="$(filter %.v,$(BFE_RTL))" \
+	  SYNTH_TOP=bfe SYNTH_OUT=$(BFE) SYNTH_SOURCES="$(filter %.v,$(BFE_RTL))" \
 	  SYNTH_INCLUDE=rtl SYNTH_SDC=$(BFE_SDC) SYNTH_SDC_DIR=/opt/signoff \
 	  SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(BFE_MACRO_LIBS)" \
 	  SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(BFE_MACRO_LEFS)" \
@@ -158,21 +155,21 @@ synth-bfe: views-plane
 floorplan-bfe: synth-bfe
 	$(call stage,$(BFE)/2_floorplan.sha1, \
 	  $(BFE)/1_synth.v $(BFE_MACRO_LEFS) $(BFE_MACRO_LIBS) $(BFE_SDC_FILES) \
-	  $(FLOW_DIR)/bfe/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl $(PLANE_FLOW), \
+	  $(FLOW_DIR)/bfe/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl $(LAYOUT_COMMON), \
 	  $(SLOW_LIBS) $(DONT_USE), \
 	  $(BFE)/2_floorplan.odb, \
 	  $(bfe_env) $(call PNR_RUN,$(FLOW_DIR)/bfe/floorplan.tcl,$(BFE)/2_floorplan.log))
 
 pdn-bfe: floorplan-bfe
 	$(call stage,$(BFE)/3_pdn.sha1, \
-	  $(BFE)/2_floorplan.odb $(FLOW_DIR)/bfe/pdn.tcl $(PLANE_FLOW), \
+	  $(BFE)/2_floorplan.odb $(FLOW_DIR)/bfe/pdn.tcl $(LAYOUT_COMMON), \
 	  , \
 	  $(BFE)/3_pdn.odb, \
 	  $(bfe_env) $(call PNR_RUN,$(FLOW_DIR)/bfe/pdn.tcl,$(BFE)/3_pdn.log))
 
 place-bfe: pdn-bfe
 	$(call stage,$(BFE)/4_place.sha1, \
-	  $(BFE)/3_pdn.odb $(BFE_MACRO_LIBS) $(BFE_SDC_FILES) $(FLOW_DIR)/bfe/place.tcl $(PLANE_FLOW), \
+	  $(BFE)/3_pdn.odb $(BFE_MACRO_LIBS) $(BFE_SDC_FILES) $(FLOW_DIR)/bfe/place.tcl $(LAYOUT_COMMON), \
 	  $(SLOW_LIBS) $(DONT_USE), \
 	  $(BFE)/4_place.odb $(BFE)/4_place.def, \
 	  $(bfe_env) $(call PNR_RUN,$(FLOW_DIR)/bfe/place.tcl,$(BFE)/4_place.log))
@@ -199,6 +196,17 @@ picture-bfe: place-bfe
 
 pictures: picture-plane picture-bfe
 
+# Small copies for the documents, scaled down by ImageMagick
+.PHONY: doc-pictures
+
+doc-pictures: pictures
+	@mkdir -p doc/images
+	convert $(PLANE)/4_place.png -resize 1200x -strip -colors 64 PNG8:doc/images/plane_place.png
+	convert $(BFE)/4_place.png -resize 1600x -strip -colors 64 PNG8:doc/images/bfe_place.png
+
 .PHONY: flow
 
 flow: synth-plane floorplan-plane place-plane views-plane synth-bfe floorplan-bfe place-bfe pictures
+
+# Landing checks, which use the folders above
+include mk/ci.mk

@@ -91,6 +91,8 @@ foreach sram $srams {
   if {$bank % 2 == 0} {
     place_macro -macro_name [$sram getName] -location [list $pair_x 0] -orientation R0
     lappend blockages [list [expr {$pair_x - $halo}] 0 $pair_x $sram_height]
+    lappend blockages [list [expr {$pair_x - $halo}] $sram_height \
+      [expr {$pair_x + 2 * $sram_width + $halo}] $south_band]
   } else {
     set x [expr {$pair_x + $sram_width}]
     place_macro -macro_name [$sram getName] -location [list $x 0] -orientation MY
@@ -99,8 +101,11 @@ foreach sram $srams {
 }
 
 # The strips at the SRAM pins are kept for the hold buffers that their
-# inputs need later: soft, so that global placement leaves them free and
-# repair can still use them.
+# inputs need later. The channel above each pair is kept too. The SRAMs block
+# M1 to M4, so every wire that crosses a pair below M6 runs through that
+# channel, and filled with cells it overflowed at the middle ports. All are
+# soft, so that global placement leaves them free and repair can still use
+# them.
 foreach box $blockages {
   lassign $box x0 y0 x1 y1
   set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \

@@ -6,38 +6,67 @@ read_kit slow [list $::env(SRAM_LEF) $::env(PLANE_RESULTS)/plane.lef] \
 read_db $::env(RESULTS)/3_pdn.odb
 read_sdc $::env(SDC_FILE)
 
-# The clock muxes are built glitch-free, with a consensus term that case
-# analysis cannot cut. In functional mode the cfg mux passes cfg_clk alone,
-# so core_clk is stopped at its output.
-set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] \
-  [get_pins -of_objects [get_cells u_cfg_clk_mux/*] -filter "direction==output"]
-
 set_estimate_layers
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal M2-M7
+set_repair_effort high 10
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# SRAM halos
+# The floorplan's soft blockages keep the 3 um at each pin edge free. The
+# halos mark the same strips in the DEF. They are set only now, because the
+# power grid refuses a macro halo over rows.
+set halo [expr {round(3.0 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+    continue
+  }
+  if {[$inst getOrient] eq "R0"} {
+    odb::dbBox_create $inst $halo 0 0 0
+  } else {
+    odb::dbBox_create $inst 0 0 $halo 0
+  }
+}
 
 # Global placement
 global_placement -timing_driven -density 0.72
 
+# Tie cells
+# A single tie cell drove the wmask pins of all 32 SRAMs, a net of 2,048
+# pins across the die. Each pin gets a tie cell of its own beside it.
+repair_tie_fanout -separation 0.5
+
 # Long nets
-# Placement buffers most lanes into pieces under 450 um. The nets that stay
-# longer are routed and estimated on M6, the rest on M4 (set_wire_rc).
-# Giving all lanes over 450 um M6 ahead of placement was worse by 385 ps,
-# since design repair then split them with chains of BUFx2.
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+# Placement buffers most lanes into pieces under 450 um. The point-to-point
+# nets that stay longer are routed and estimated on M6, the rest on M4
+# (set_wire_rc). Giving all lanes over 450 um M6 ahead of placement was worse
+# by 385 ps, since design repair then split them with chains of BUFx2. Clock
+# and high-fanout nets are left out, because the buffers of their trees would
+# take over the layer.
 set long_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] + [$net getBTermCount] < 2} {
+  set pins [expr {[$net getITermCount] + [$net getBTermCount]}]
+  if {[$net getSigType] ne "SIGNAL" || $pins < 2 || $pins > 4} {
     continue
   }
   set box [$net getTermBBox]
-  if {[$box dx] + [$box dy] > 450 * $dbu} {
+  if {[$box dx] + [$box dy] <= 450 * $dbu} {
+    continue
+  }
+  set clocked 0
+  foreach pin [get_pins -of_objects [sta::find_net [$net getName]]] {
+    if {[llength [get_property $pin clocks]] > 0} {
+      set clocked 1
+    }
+  }
+  if {!$clocked} {
     lappend long_nets [$net getName]
   }
 }
 if {[llength $long_nets] > 0} {
-  set_net_routing -layers M6 [get_nets $long_nets]
+  set_net_layers [get_nets $long_nets] M6
 }
 puts "nets on M6: [llength $long_nets]"
 estimate_parasitics -placement
@@ -48,7 +77,15 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 
-# Setup, on estimated wires with ideal clocks
+# Setup, on estimated wires with ideal clocks. The buffers of slew repair are
+# planned anew first, and a second pass on the legal placement recovered up
+# to 32 ps where the first ended early.
+rebuffer_for_timing
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement -verbose
@@ -56,9 +93,10 @@ estimate_parasitics -placement
 report_stage 4_place
 
 # Congestion, from a trial global route of a copy
-if {![check_routability -report_file $::env(RESULTS)/4_place_congestion.rpt]} {
+if {![check_routes $::env(RESULTS)/4_place_congestion.rpt]} {
   puts "routability: congested beyond repair"
 }
 
 write_db $::env(RESULTS)/4_place.odb
 write_def $::env(RESULTS)/4_place.def
+report_summary

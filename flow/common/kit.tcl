@@ -1,5 +1,8 @@
 # Kit, libraries and shared procedures of the layout scripts
 
+# Commands of the layout tool that OpenROAD lacks
+source $::env(PNR_HOOKS)
+
 # Technology, cells and the macros of this level, with Liberty of one corner
 proc read_kit {{corner slow} {macro_lefs {}} {macro_libs {}}} {
   read_lef $::env(TECH_LEF)
@@ -110,6 +113,9 @@ proc report_cell_mix {file} {
     puts $line
   }
   close $channel
+  set ::summary(cells) [lindex $lines 0]
+  set ::summary(slvt) [lsearch -inline $lines "SLVT cells*"]
+  set ::summary(utilization) [lindex $lines end]
 }
 
 # Timing, placement and area after a step
@@ -122,10 +128,20 @@ proc report_stage {stage} {
   report_cell_mix ${prefix}_cells.rpt
   set wns [sta::worst_slack -max]
   set tns [sta::total_negative_slack -max]
+  set ::summary(wns) [format "worst setup slack %8.1f ps" $wns]
+  set ::summary(tns) [format "total negative slack %8.1f ps" $tns]
   set channel [open ${prefix}_timing.rpt w]
-  foreach line [list [format "worst setup slack %8.1f ps" $wns] [format "total negative slack %8.1f ps" $tns]] {
+  foreach line [list $::summary(wns) $::summary(tns)] {
     puts $channel $line
     puts $line
   }
   close $channel
+}
+
+# Closing lines of a placement log, from the last report_stage, which the
+# project's flow check reads
+proc report_summary {} {
+  foreach key {cells slvt wns tns utilization} {
+    puts $::summary($key)
+  }
 }

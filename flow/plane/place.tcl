@@ -26,9 +26,10 @@ estimate_parasitics -placement
 report_stage 4_place
 
 # Congestion, from a trial global route of a copy
-if {![check_routability -report_file $::env(RESULTS)/4_place_congestion.rpt]} {
+if {![check_routes $::env(RESULTS)/4_place_congestion.rpt]} {
   puts "routability: congested beyond repair"
 }
 
 write_db $::env(RESULTS)/4_place.odb
 write_def $::env(RESULTS)/4_place.def
+report_summary
