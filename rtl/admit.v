@@ -2,7 +2,10 @@
 // Each destination grants at most one request a cycle, round robin among the
 // ports, while it holds a credit and BIST keeps it open. Every request is
 // answered two cycles after it arrives. Returned credits are summed for one
-// cycle before they are added back.
+// cycle before they are added back. The count with the returns added is
+// formed beside the arbitration, which then only selects between results,
+// and all_back is taken from the registered count, a cycle after the last
+// credit came back, so that the requests never reach it.
 module admit (
   input  wire        clk,
   input  wire        rst_n,
@@ -112,15 +115,20 @@ module admit (
 
       assign win[8*d +: 8] = pick & {8{take}};
 
-      // Counter
+      // Counter, with both outcomes of the request worked out beforehand
       wire [5:0] credits_up   = credits + {2'd0, returned};
       wire [5:0] credits_down = credits + {2'd0, returned} - 6'd1;
       wire [5:0] credits_next = take ? credits_down : credits_up;
 
-      // all_back is raised only once close has reached the port register, so
-      // a credit taken in the cycle that close rose is never missed.
-      assign avail_next[d]    = (credits_next != 6'd0) && !close_q[d];
-      assign all_back_next[d] = (credits_next == CREDITS) && close_q[d];
+      wire up_free   = credits_up != 6'd0;
+      wire down_free = credits_up != 6'd1;
+
+      assign avail_next[d] = (take ? down_free : up_free) && !close_q[d];
+
+      // No credit is taken while close is in the port register, and a full
+      // count leaves none on the way back, so all 32 are free. A credit taken
+      // in the cycle that close rose is in the count already.
+      assign all_back_next[d] = (credits == CREDITS) && close_q[d];
 
       always @(posedge clk) begin
         if (!rst_q) begin
@@ -138,6 +146,8 @@ module admit (
 
       wire [6:0] credits_wide = {1'b0, credits} + {3'd0, returned} - {6'd0, take};
 
+      all_back_settled : assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+        (credits == CREDITS) |-> returned == 4'd0);
       credit_ceiling : assert property (@(posedge clk) disable iff (rst_q !== 1'b1) credits_wide <= {1'b0, CREDITS});
       credit_floor : assert property (@(posedge clk) disable iff (rst_q !== 1'b1) !(take && credits == 6'd0) && !credits_wide[6]);
     end

@@ -2,7 +2,9 @@
 // We decode an access into a one-hot select in the cycle after reg_req, and
 // in the next cycle the write takes effect and the read data is picked by an
 // AND-OR over the selects, so reg_rsp follows reg_req by two cycles. A write
-// to one of the forty event counters clears it, winning over its pulse.
+// to one of the forty event counters clears it, winning over its pulse. The
+// pulses come from across the core and are registered on entry, so a count
+// moves one cycle after its pulse arrives.
 module cfg_regs (
   input  wire        clk,
   input  wire        rst_n,
@@ -163,33 +165,49 @@ module cfg_regs (
   assign inj_plane  = inj_plane_q;
   assign bist_start = bist_start_q;
 
-  // Event counters
+  // Event counters, behind their entry registers
+  reg  [7:0]  granted_q;
+  reg  [7:0]  sent_q;
+  reg  [7:0]  lost_q;
+  reg  [7:0]  dropped_q;
+  reg  [31:0] parity_q;
+
+  always @(posedge clk) begin
+    if (!rst_q) begin
+      granted_q <= 8'd0;
+      sent_q    <= 8'd0;
+      lost_q    <= 8'd0;
+      dropped_q <= 8'd0;
+      parity_q  <= 32'd0;
+    end else begin
+      granted_q <= granted;
+      sent_q    <= sent;
+      lost_q    <= lost;
+      dropped_q <= dropped;
+      parity_q  <= parity;
+    end
+  end
+
+  // Counter c counts bit c of pulses, in the order of the register map
   wire [31:0] count [0:COUNTERS-1];
+  wire [31:0] pulses = {dropped_q, lost_q, sent_q, granted_q};
 
   genvar c;
   generate
     for (c = 0; c < 32; c = c + 1) begin : g_count
-      wire pulse;
-
-      if (c < 8) begin : g_granted
-        assign pulse = granted[c];
-      end else if (c < 16) begin : g_sent
-        assign pulse = sent[c - 8];
-      end else if (c < 24) begin : g_lost
-        assign pulse = lost[c - 16];
-      end else begin : g_dropped
-        assign pulse = dropped[c - 24];
-      end
-
       cfg_counter #(
         .STEP_W (1)
       ) u_counter (
         .clk   (clk),
         .rst_n (rst_q),
         .clear (write_sel[COUNTER + c]),
-        .step  (pulse),
+        .step  (pulses[c]),
         .count (count[c])
       );
+
+      // The pulse that arrived two cycles ago is counted unless a write cleared the count
+      pulse_counted : assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+        ($past(rst_q) && !$past(write_sel[COUNTER + c])) |-> count[c] == $past(count[c]) + {31'd0, $past(pulses[c])});
     end
 
     for (c = 32; c < COUNTERS; c = c + 1) begin : g_parity
@@ -199,9 +217,12 @@ module cfg_regs (
         .clk   (clk),
         .rst_n (rst_q),
         .clear (write_sel[COUNTER + c]),
-        .step  (parity[4*(c-32) +: 4]),
+        .step  (parity_q[4*(c-32) +: 4]),
         .count (count[c])
       );
+
+      parity_counted : assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+        ($past(rst_q) && !$past(write_sel[COUNTER + c])) |-> count[c] == $past(count[c]) + {28'd0, $past(parity_q[4*(c-32) +: 4])});
     end
   endgenerate
 

@@ -14,6 +14,7 @@ module reorder_input #(
   input  wire        commit_late,
   input  wire [4:0]  commit_slot,
   output reg         hdr_pend,
+  output wire [7:0]  pend_next,
   output wire [2:0]  hdr_src,
   output wire [9:0]  hdr_seq,
   output wire [63:0] word,
@@ -70,6 +71,13 @@ module reorder_input #(
 
   assign hdr_src = hdr_q[12:10];
   assign hdr_seq = hdr_q[9:0];
+
+  // Source of the header waiting in the next cycle, one-hot, for the
+  // release logic to register
+  wire [7:0] beat_owner = 8'd1 << beat[5:3];
+  wire [7:0] held_owner = 8'd1 << hdr_src;
+
+  assign pend_next = head_beat ? beat_owner : (hdr_pend && !commit) ? held_owner : 8'd0;
 
   // Beat ring: entry 4p+j holds beat j of the word at position p
   wire [191:0] ring;

@@ -3,7 +3,9 @@
 // words that are written to the four banks on a fixed eight-cycle schedule.
 // Headers take a slot or are dropped as late, the release logic sends each
 // source's cells in sequence order, and the egress stream reads them back
-// one word a cycle against the egress credits.
+// one word a cycle against the egress credits. The credit returns and
+// counter pulses leave from registers fed by registers of this port alone,
+// so the long wires to admission and the register file have a cycle each.
 /* verilator lint_off UNUSEDPARAM */
 module reorder_port #(
   parameter PORT = 0
@@ -18,9 +20,9 @@ module reorder_port #(
   output wire [63:0]  egr_data,
   input  wire         egr_credit,
   input  wire [15:0]  timeout,
-  output wire         ret_egress,
+  output reg          ret_egress,
   output reg          ret_late,
-  output wire         cnt_sent,
+  output reg          cnt_sent,
   output reg          cnt_lost,
   output reg          cnt_dropped,
   output reg  [3:0]   cnt_parity,
@@ -62,7 +64,13 @@ module reorder_port #(
     end
   end
 
-  // Parity, counted a cycle after the check
+  // Parity. Each lane's beat is folded into two halves beside its port
+  // register, the halves are joined a cycle later, and the bad beats are
+  // counted into the output register, so the wire from a distant lane has a
+  // cycle with little logic of its own.
+  reg [7:0] half_valid;
+  reg [7:0] half_low;
+  reg [7:0] half_high;
   reg [7:0] bad;
   reg [3:0] bad_count;
   integer n;
@@ -75,21 +83,25 @@ module reorder_port #(
 
   always @(posedge clk) begin
     for (n = 0; n < 8; n = n + 1) begin
-      bad[n] <= run & lane_q[20*n+16] & (^{lane_q[20*n+19], lane_q[20*n +: 16]});
+      half_valid[n] <= run & lane_q[20*n+16];
+      half_low[n]   <= ^lane_q[20*n +: 8];
+      half_high[n]  <= ^{lane_q[20*n+19], lane_q[20*n+8 +: 8]};
+      bad[n]        <= run & half_valid[n] & (half_low[n] ^ half_high[n]);
     end
   end
 
   // Inputs
   wire        commit;
-  wire [2:0]  commit_input;
+  wire [7:0]  commit_hit;
   wire [2:0]  commit_src;
   wire [8:0]  commit_tag;
   wire        commit_late;
-  wire        commit_first;
+  wire [7:0]  first_hit;
   wire [4:0]  free_slot;
   wire        free_any;
 
   wire [7:0]  hdr_pend;
+  wire [63:0] pend_next;
   wire [23:0] hdr_src;
   wire [79:0] hdr_seq;
   wire [511:0] words;
@@ -107,10 +119,11 @@ module reorder_port #(
         .test_mode   (test_mode),
         .beat        (lane_q[20*k +: 19]),
         .phase       (phase),
-        .commit      (commit && commit_input == k),
+        .commit      (commit_hit[k]),
         .commit_late (commit_late),
         .commit_slot (free_slot),
         .hdr_pend    (hdr_pend[k]),
+        .pend_next   (pend_next[8*k +: 8]),
         .hdr_src     (hdr_src[3*k +: 3]),
         .hdr_seq     (hdr_seq[10*k +: 10]),
         .word        (words[64*k +: 64]),
@@ -156,18 +169,18 @@ module reorder_port #(
   reorder_header u_header (
     .clk          (clk),
     .rst_n        (run),
-    .phase        (phase),
     .hdr_pend     (hdr_pend),
+    .pend_next    (pend_next),
     .hdr_src      (hdr_src),
     .hdr_seq      (hdr_seq),
     .expected     (expected),
     .advance      (advance),
     .commit       (commit),
-    .commit_input (commit_input),
+    .commit_hit   (commit_hit),
     .commit_src   (commit_src),
     .commit_tag   (commit_tag),
     .commit_late  (commit_late),
-    .commit_first (commit_first),
+    .first_hit    (first_hit),
     .pend_src     (pend_src)
   );
 
@@ -219,7 +232,7 @@ module reorder_port #(
     .timeout      (timeout),
     .commit_store (store),
     .commit_src   (commit_src),
-    .commit_first (commit_first),
+    .first_hit    (first_hit),
     .commit_slot  (free_slot),
     .pend_src     (pend_src),
     .found        (found),
@@ -261,9 +274,6 @@ module reorder_port #(
     .egr_data    (egr_data),
     .sent        (sent)
   );
-
-  assign ret_egress = sent;
-  assign cnt_sent   = sent;
 
   // Banks
   sram_2p u_bank0 (
@@ -336,22 +346,41 @@ module reorder_port #(
 
   assign bist_rdata = rdata;
 
-  // Counter pulses
+  // Credit returns and counter pulses, at the source
+  reg late_q;
+  reg lost_q;
+
   always @(posedge clk) begin
     if (!run) begin
+      late_q      <= 1'b0;
+      lost_q      <= 1'b0;
+      ret_egress  <= 1'b0;
       ret_late    <= 1'b0;
+      cnt_sent    <= 1'b0;
       cnt_dropped <= 1'b0;
       cnt_lost    <= 1'b0;
       cnt_parity  <= 4'd0;
     end else begin
-      ret_late    <= commit & commit_late;
-      cnt_dropped <= commit & commit_late;
-      cnt_lost    <= lost;
+      late_q      <= commit & commit_late;
+      lost_q      <= lost;
+      ret_egress  <= sent;
+      ret_late    <= late_q;
+      cnt_sent    <= sent;
+      cnt_dropped <= late_q;
+      cnt_lost    <= lost_q;
       cnt_parity  <= bad_count;
     end
   end
 
   phase_copy : assert property (@(posedge clk) disable iff (run !== 1'b1) phase_xbar == phase);
+  fetch_ahead : assert property (@(posedge clk) disable iff (run !== 1'b1) u_header.fetch_sel == 8'd1 << (phase + 3'd3));
+
+  // Each pulse leaves exactly once, one or two cycles after its event
+  sent_once : assert property (@(posedge clk) disable iff (run !== 1'b1) ret_egress == $past(egr_last) && cnt_sent == ret_egress);
+  late_once : assert property (@(posedge clk) disable iff (run !== 1'b1) ret_late == $past(commit & commit_late, 2) && cnt_dropped == ret_late);
+  lost_once : assert property (@(posedge clk) disable iff (run !== 1'b1) cnt_lost == $past(lost, 2));
+  parity_count : assert property (@(posedge clk) disable iff (run !== 1'b1)
+    cnt_parity == $past(bad_count) && bad == $past(half_valid & (half_low ^ half_high)));
 
   // The BIST owns the banks only while the port is empty
   bist_idle : assert property (@(posedge clk) disable iff (run !== 1'b1) bist_en |-> (bank_wen == 4'd0 && ren == 4'd0));

@@ -1,15 +1,15 @@
 // In-order release of the port. Each source keeps its expected number, its
-// count of stored cells and, once the tags have been searched after an
+// count of stored cells and, once the tags have answered a search after an
 // advance, the slot of its expected cell. Complete expected cells are chosen
 // round robin, and a missing one is declared lost when the timer ends, one
-// advance a cycle at most (an expiry waits while a release can take place).
+// advance a cycle at most (an expiry waits while a release takes place).
 module reorder_release (
   input  wire        clk,
   input  wire        rst_n,
   input  wire [15:0] timeout,
   input  wire        commit_store,
   input  wire [2:0]  commit_src,
-  input  wire        commit_first,
+  input  wire [7:0]  first_hit,
   input  wire [4:0]  commit_slot,
   input  wire [7:0]  pend_src,
   input  wire        found,
@@ -30,6 +30,7 @@ module reorder_release (
 
   reg  [79:0] expected_q;
   reg  [47:0] stored;
+  reg  [7:0]  holding;
   reg  [7:0]  known;
   reg  [7:0]  present;
   reg  [39:0] next_slot;
@@ -54,10 +55,10 @@ module reorder_release (
     .grant (chosen)
   );
 
-  // Expiry, one source a cycle and never beside a release. The source is
-  // picked a cycle ahead and expires if it is still ripe, to keep the
-  // arbiter off the path into the source state.
-  wire [7:0] ripe = running & known & at_one & ~pend_src & {8{!offer}};
+  // Expiry, one source a cycle and never beside a release. The arbiter picks
+  // a cycle ahead from registers alone, and the pick expires if it is still
+  // ripe and no release takes place.
+  wire [7:0] ripe = holding & known & ~present & at_one & ~pend_src;
   wire [7:0] expire;
   wire [7:0] candidate;
   reg  [7:0] ripe_pick;
@@ -65,11 +66,11 @@ module reorder_release (
   reorder_rr u_expire (
     .clk   (clk),
     .rst_n (rst_n),
-    .req   (ripe & ~expire),
+    .req   (ripe),
     .grant (candidate)
   );
 
-  assign expire = ripe & ripe_pick;
+  assign expire = ripe & ripe_pick & {8{!offer}};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -103,15 +104,21 @@ module reorder_release (
 
   assign pick_slot = pick_slot_or;
 
-  // Search for the new expected cell
+  // Search for the new expected cell; the tags answer a cycle later
+  reg       answer_q;
+  reg [2:0] answer_src;
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      search <= 1'b0;
+      search   <= 1'b0;
+      answer_q <= 1'b0;
     end else begin
-      search <= advance != 8'd0;
+      search   <= advance != 8'd0;
+      answer_q <= search;
     end
     search_src <= advance_src;
     search_seq <= advance_seq;
+    answer_src <= search_src;
   end
 
   // Stored cells are counted a cycle after the header or the release, off
@@ -140,12 +147,16 @@ module reorder_release (
       wire [5:0]  count     = stored[6*s +: 6];
       wire [15:0] time_now  = timer[16*s +: 16];
       wire        arrive    = arrived && arrived_src == s;
-      wire        first     = commit_first && commit_src == s;
-      wire        answer    = search && search_src == s;
+      wire [5:0]  count_next = count + {5'd0, arrive} - {5'd0, released[s]};
+      wire        first     = first_hit[s];
       wire        completes = done_set && done_slot == next_slot[5*s +: 5];
 
+      // A header for the expected number may have taken a slot after the
+      // search; its tag was not yet written, so the answer is dropped
+      wire        answer    = answer_q && answer_src == s && !known[s];
+
       assign expected_inc[10*s +: 10] = exp_now + 10'd1;
-      assign running[s] = count != 6'd0 && !(known[s] && present[s]);
+      assign running[s] = holding[s] && !(known[s] && present[s]);
 
       // The compares are made on the current count, off the expiry path
       reg [15:0] time_next;
@@ -167,6 +178,7 @@ module reorder_release (
         if (!rst_n) begin
           expected_q[10*s +: 10] <= 10'd0;
           stored[6*s +: 6]       <= 6'd0;
+          holding[s]             <= 1'b0;
           known[s]               <= 1'b1;
           present[s]             <= 1'b0;
           next_done[s]           <= 1'b0;
@@ -177,7 +189,8 @@ module reorder_release (
             expected_q[10*s +: 10] <= expected_inc[10*s +: 10];
           end
 
-          stored[6*s +: 6] <= count + {5'd0, arrive} - {5'd0, released[s]};
+          stored[6*s +: 6] <= count_next;
+          holding[s]       <= count_next != 6'd0;
 
           timer[16*s +: 16] <= time_next;
           at_one[s]         <= at_one_next;
@@ -211,11 +224,15 @@ module reorder_release (
       first_alone : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(first && advance[s]));
       first_new : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) first |-> !(known[s] && present[s]));
       answer_alone : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(answer && advance[s]));
-      search_prompt : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(advance[s], 2) |-> known[s]);
-      stored_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count <= 6'd32);
+      search_prompt : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(advance[s], 3) |-> known[s]);
+      stored_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count <= 6'd32 && holding[s] == (count != 6'd0));
+      expire_waits : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) expire[s] |-> !pend_src[s] && at_one[s]);
     end
   endgenerate
 
   one_advance : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(advance));
+  search_unknown : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) search |-> !known[search_src]);
+  answer_dropped : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (answer_q && known[answer_src]) |-> $past(first_hit[search_src]));
 
 endmodule

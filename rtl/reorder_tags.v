@@ -2,6 +2,10 @@
 // A stored cell keeps its source and the low six bits of its sequence
 // number. The stored cells of a source lie less than 64 numbers ahead of its
 // expected one, so these bits find the next cell of a source in one compare.
+// The compare is registered, and the answer is encoded in the next cycle.
+// A chosen slot is marked in service a cycle after the choice, off the path
+// of the chooser. In that cycle its source is unknown and any search is for
+// a later number, so the late mark is never seen.
 module reorder_tags (
   input  wire       clk,
   input  wire       rst_n,
@@ -30,6 +34,7 @@ module reorder_tags (
   reg  [31:0] serving;
   reg  [31:0] done;
   wire [31:0] match;
+  reg  [31:0] match_q;
   wire [287:0] tag_bits;
 
   // First free slot
@@ -43,6 +48,19 @@ module reorder_tags (
   wire [31:0] done_hit;
   wire [31:0] serve_hit;
   wire [31:0] retire_hit;
+
+  // Service mark, a cycle after the choice
+  reg       serve_q;
+  reg [4:0] serve_slot_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      serve_q <= 1'b0;
+    end else begin
+      serve_q <= serve;
+    end
+    serve_slot_q <= serve_slot;
+  end
 
   // Tags are written at every header, also a late one, whose slot stays free.
   // So the gate does not wait for the late decision.
@@ -64,7 +82,7 @@ module reorder_tags (
       end
 
       assign done_hit[k]   = done_set && done_slot == k;
-      assign serve_hit[k]  = serve && serve_slot == k;
+      assign serve_hit[k]  = serve_q && serve_slot_q == k;
       assign retire_hit[k] = retire && retire_slot == k;
 
       assign tag_bits[9*k +: 9] = tag_q;
@@ -97,17 +115,27 @@ module reorder_tags (
     end
   endfunction
 
+  // Answer to the search of the previous cycle. Its slot can't be served or
+  // freed meanwhile, since its source is unknown, but it may complete.
+  always @(posedge clk) begin
+    match_q <= match;
+  end
+
   assign free_slot  = encode(first);
-  assign found_slot = encode(match);
-  assign found      = match != 32'd0;
-  assign found_done = (match & (done | done_hit)) != 32'd0;
+  assign found_slot = encode(match_q);
+  assign found      = match_q != 32'd0;
+  assign found_done = (match_q & (done | done_hit)) != 32'd0;
 
   // Admission keeps a slot free for every stored cell
   alloc_claimed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) alloc |-> claim);
   alloc_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) alloc |-> free_any);
   match_unique : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(match));
+  answer_stored : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (match_q & ~(valid & ~serving)) == 32'd0);
   serve_complete : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    serve |-> (valid & ~serving & done & serve_hit) != 32'd0);
+    serve_q |-> (valid & ~serving & done & serve_hit) != 32'd0);
+  serve_spaced : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (serve && serve_q) |-> serve_slot != serve_slot_q);
   retire_served : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     retire |-> (valid & serving & retire_hit) != 32'd0);
   done_once : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
