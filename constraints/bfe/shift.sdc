@@ -13,6 +13,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Test mode on; the shift enables are timed as ports
 set_case_analysis 1 [get_ports test_mode]
+# core_clk is stopped low while the tester shifts, so only the scan clocks pass the group muxes
+set_case_analysis 0 [get_ports core_clk]
 # The reset synchronizers are scan flops that the chains control, so the reset ports stay released
 set_case_analysis 1 [get_ports {core_rst_n cfg_rst_n}]
 
