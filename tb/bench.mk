@@ -1,0 +1,55 @@
+# Top-level testbench: build with Verilator, then every run with its plusargs
+
+BFE_TB_DIR    := build/h_tb_top
+BFE_TB_BIN    := $(BFE_TB_DIR)/obj/Vbfe_tb
+BFE_TB_PERIOD := 0.6779
+BFE_TB_JOBS   := 4
+
+BFE_TB_RUNS := \
+  +test=workload \
+  +test=single_flow \
+  +test=ordering \
+  +test=drops \
+  +test=errors \
+  +test=planes \
+  +test=bist \
+  +test=core_reset \
+  +test=cfg_reset \
+  +test=reset_sweep \
+  +test=both_reset
+
+BFE_TB_SOURCES := tb/bfe_tb.sv
+BFE_TB_DEPENDS := $(BFE_TB_SOURCES) tb/bfe_tb_checks.sv $(wildcard tb/bfe_tb_*.svh) model/bfe_model.sv
+BFE_TB_RTL     := $(wildcard rtl/*.v)
+BFE_TB_MODELS  := tb/fakeregfile_64x64.v $(wildcard tb/cells/*.v)
+
+$(BFE_TB_BIN): $(BFE_TB_DEPENDS) $(BFE_TB_RTL) rtl/bfe_defs.vh $(BFE_TB_MODELS)
+	mkdir -p $(BFE_TB_DIR)/obj
+	verilator --binary --timing -Wno-fatal -Wno-TIMESCALEMOD -j $(BFE_TB_JOBS) \
+	  -Irtl --top-module bfe_tb -Mdir $(BFE_TB_DIR)/obj -o Vbfe_tb -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  $(BFE_TB_SOURCES) $(BFE_TB_RTL) $(BFE_TB_MODELS) > $(BFE_TB_DIR)/build.log 2>&1 \
+	  || (tail -n 30 $(BFE_TB_DIR)/build.log; exit 1)
+
+# A run passes when it exits with 0 and its last line, past Verilator's own
+# closing report, is BENCH PASS
+.PHONY: bench
+bench: $(BFE_TB_BIN)
+	@passed=0; failed=0; \
+	for run in $(BFE_TB_RUNS); do \
+	  name=$${run#+test=}; \
+	  log=$(BFE_TB_DIR)/$$name.log; \
+	  start=$$(date +%s.%N); \
+	  code=0; \
+	  $(BFE_TB_BIN) $$run +period_ns=$(BFE_TB_PERIOD) > $$log 2>&1 || code=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$( (grep -v '^- ' $$log || true) | tail -n 1); \
+	  if [ $$code = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
+	    passed=$$((passed + 1)); printf '  PASS %-20s %5.1f s\n' "$$run" "$$seconds"; \
+	  else \
+	    failed=$$((failed + 1)); printf '  FAIL %-20s %5.1f s\n' "$$run" "$$seconds"; \
+	    (grep -m 5 -e '^ERROR' -e '%Error' $$log || true) | sed 's/^/      /'; \
+	  fi; \
+	  (grep '^FIGURE' $$log || true) | sed 's/^/      /'; \
+	done; \
+	echo "bench: $$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]

@@ -1,0 +1,799 @@
+// Runs of the testbench, chosen by +test=NAME
+
+  longint watchdog_cycles = 20000;
+  bit     finished        = 0;
+
+  // Helpers
+  task automatic cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ready(int limit = 300);
+    int n = 0;
+    do begin
+      @(posedge core_clk);
+      n++;
+    end while (!(gnt_ready && egr_ready) && n < limit);
+    if (!(gnt_ready && egr_ready)) fail("core not ready after its reset");
+  endtask
+
+  task automatic pulse_core_reset(int length);
+    @(posedge core_clk);
+    #(period_ns * 0.41);
+    core_rst_n = 0;
+    repeat (length) @(posedge core_clk);
+    #(period_ns * 0.41);
+    core_rst_n = 1;
+  endtask
+
+  task automatic pulse_cfg_reset(int length);
+    @(posedge cfg_clk);
+    #2.3;
+    cfg_rst_n = 0;
+    repeat (length) @(posedge cfg_clk);
+    #2.3;
+    cfg_rst_n = 1;
+  endtask
+
+  // Both resets from power-up, released in random order
+  task automatic power_up();
+    core_rst_n = 0;
+    cfg_rst_n  = 0;
+    repeat (100) @(posedge core_clk);
+    armed = 1;
+    if (random.chance(500)) begin
+      #(random.below(7000) * 1ps);
+      cfg_rst_n = 1;
+      #(random.below(7000) * 1ps);
+      core_rst_n = 1;
+    end else begin
+      #(random.below(7000) * 1ps);
+      core_rst_n = 1;
+      #(random.below(7000) * 1ps);
+      cfg_rst_n = 1;
+    end
+    wait_ready();
+  endtask
+
+  task automatic drain(int limit = 8000);
+    int n = 0;
+    ingress.stop_traffic();
+    while ((ingress.queued() > 0 || ingress.busy_lanes() > 0 || model.outstanding() > 0) && n < limit) begin
+      @(posedge core_clk);
+      n++;
+    end
+    if (n >= limit)
+      fail($sformatf("drain: %0d cells queued, %0d lanes busy, %0d cells undelivered after %0d cycles",
+                     ingress.queued(), ingress.busy_lanes(), model.outstanding(), limit));
+    cycles(150);
+    ingress.check_idle_credits();
+    for (int d = 0; d < PORTS; d++)
+      if (egress.held(d) != egress.initial_credits)
+        fail($sformatf("egress %0d: %0d of its %0d credits came back", d, egress.held(d), egress.initial_credits));
+  endtask
+
+  // Counters are read at the end of a run, every one or a few that the run exercises
+  bit [7:0] counters_to_check[$];
+
+  function automatic void check_later(bit [7:0] base, int first, int count = 1);
+    for (int i = first; i < first + count; i++) counters_to_check.push_back(base + 8'(i % PORTS));
+  endfunction
+
+  task automatic check_counters();
+    if (counters_to_check.size() == 0)
+      for (int i = 0; i < PORTS; i++)
+        counters_to_check = {counters_to_check, A_GRANTED + 8'(i), A_SENT + 8'(i), A_LOST + 8'(i),
+                             A_DROPPED + 8'(i), A_PARITY + 8'(i)};
+    begin
+      bit done[bit [7:0]];
+      foreach (counters_to_check[i])
+        if (!done.exists(counters_to_check[i])) begin
+          done[counters_to_check[i]] = 1;
+          cfg_check(counters_to_check[i]);
+        end
+    end
+    cfg_check(A_PLANE_EN);
+    cfg_check(A_TIMEOUT);
+    cfg_check(A_INJECT);
+  endtask
+
+  function automatic bit [31:0] inject_value(bit drop, bit parity, int port, int plane);
+    return {21'h0, plane[2:0], 1'b0, port[2:0], 2'b0, parity, drop};
+  endfunction
+
+  // Wait for a port to have no cell queued, so that an injection lands on a known cell
+  task automatic wait_port_idle(int p, int limit = 2000);
+    int n = 0;
+    while (ingress.queued(p) > 0 && n < limit) begin
+      @(posedge core_clk);
+      n++;
+    end
+    if (n >= limit) fail($sformatf("port %0d still has cells queued after %0d cycles", p, limit));
+  endtask
+
+  function automatic int rates_worst(string label);
+    int worst = 1000;
+    for (int d = 0; d < PORTS; d++) begin
+      $display("%s: egress %0d carried %0d words per 1000 cycles", label, d, egress.permille(d));
+      if (egress.permille(d) < worst) worst = egress.permille(d);
+    end
+    return worst;
+  endfunction
+
+  // Sustained workload: every queue full, credits returned at once
+  task automatic test_workload();
+    int worst;
+    check_later(A_GRANTED, random.below(PORTS));
+    check_later(A_SENT, random.below(PORTS), 2);
+    ingress.saturate(8'hFF);
+    cycles(800);
+    egress.start_window();
+    cycles(3000);
+    egress.measuring = 0;
+    worst = rates_worst("workload");
+    $display("FIGURE egress_permille %0d", worst);
+    if (worst < 990) fail($sformatf("worst egress port carried %0d words per 1000 cycles, below 990", worst));
+  endtask
+
+  // One source to one port, then one source to every port
+  task automatic test_single_flow();
+    int  s = random.below(PORTS);
+    int  d = random.below(PORTS);
+    int  rate;
+    longint words;
+
+    check_later(A_GRANTED, s);
+    check_later(A_SENT, d);
+    ingress.fill[s][d] = 4;
+    cycles(400);
+    egress.start_window();
+    cycles(2000);
+    egress.measuring = 0;
+    rate = egress.permille(d);
+    $display("single flow %0d->%0d: %0d words per 1000 cycles", s, d, rate);
+    if (rate < 990) fail($sformatf("single flow %0d->%0d carried %0d words per 1000 cycles, below 990", s, d, rate));
+
+    // Same flow against a slow egress block
+    egress.delay_max = 6;
+    egress.stall     = 250;
+    cycles(300);
+    egress.hold[d] = 1;
+    cycles(200);
+    egress.hold[d] = 0;
+    cycles(300);
+    egress.delay_max = 0;
+    egress.stall     = 0;
+    ingress.stop_traffic();
+    cycles(300);
+
+    // Back-to-back cells of one source, to every port
+    s = random.below(PORTS);
+    ingress.saturate(8'(1 << s), 3);
+    egress.start_window();
+    cycles(1000);
+    egress.measuring = 0;
+    words = 0;
+    foreach (egress.window_words[i]) words += egress.window_words[i];
+    $display("source %0d alone: %0d words per 1000 cycles over all ports", s, (words * 1000) / egress.window_cycles);
+    ingress.stop_traffic();
+
+    // Two sources on one port, one of them in bursts
+    d = random.below(PORTS);
+    ingress.fill[s][d] = 3;
+    ingress.push((s + 1) % PORTS, d, 20);
+    cycles(600);
+  endtask
+
+  // Random traffic with slow lanes and a slow egress block, counters cleared on the fly
+  task automatic test_ordering();
+    int x;
+    foreach (ingress.load[p]) ingress.load[p] = 60 + random.below(100);
+    cycles(1000);
+
+    repeat (3) begin
+      cfg_write(A_GRANTED + 8'(random.below(PORTS)), random.next());
+      cfg_write(A_SENT + 8'(random.below(PORTS)), random.next());
+    end
+
+    ingress.hot_dest  = random.below(PORTS);
+    ingress.hot_share = 400;
+    cycles(900);
+
+    x = random.below(PORTS);
+    egress.hold[x] = 1;
+    cycles(300);
+    egress.hold[x] = 0;
+    ingress.hot_dest = -1;
+
+    repeat (4) begin
+      ingress.push(random.below(PORTS), random.below(PORTS), 12);
+      cycles(150);
+    end
+    cycles(500);
+  endtask
+
+  // 40 injected drops on one port, then the full workload
+  task automatic test_drops();
+    int        p = random.below(PORTS);
+    int        worst;
+    int        made;
+    int        n;
+    longint    share;
+    longint    all;
+    bit [31:0] data;
+
+    // Only this port sends, so no cell waits at a plane output and a short timeout is safe
+    cfg_write(A_TIMEOUT, 64);
+
+    for (int i = 0; i < 40; i++) begin
+      int k = i % PLANES;
+      int d = random.below(PORTS);
+      wait_port_idle(p);
+      cfg_write(A_INJECT, inject_value(1, 0, p, k));
+      made = model.drops_made;
+      n = 0;
+      while (model.drops_made == made && n < 3000) begin
+        if (ingress.voq[p][d].size() < 2) ingress.push(p, d);
+        @(posedge core_clk);
+        n++;
+      end
+      if (model.drops_made == made) fail($sformatf("drop %0d on port %0d plane %0d never made", i, p, k));
+      ingress.push(p, d);
+      if (i % 20 == 19) begin
+        wait_port_idle(p);
+        cfg_check(A_INJECT);
+      end
+    end
+
+    // Every credit back: lanes idle with four, and each port's BIST leaves waiting
+    drain();
+    check_later(A_LOST, 0, PORTS);
+    check_later(A_GRANTED, p);
+    cfg_write(A_BIST_START, 32'hFF);
+    n = 0;
+    do begin
+      cycles(100);
+      cfg_read(A_BIST_STATE, data);
+      n++;
+    end while (data[23:16] != 8'hFF && n < 40);
+    if (data[23:16] != 8'hFF) fail($sformatf("BIST after the drops did not finish, BIST_STATE 0x%08h", data));
+    cfg_read(A_BIST_FAIL, data);
+    if (data != 0) fail($sformatf("BIST_FAIL 0x%08h", data));
+
+    // Full rate again, also from the port that dropped
+    cfg_write(A_TIMEOUT, TIMEOUT_RESET);
+    ingress.saturate(8'hFF);
+    cycles(800);
+    egress.start_window();
+    foreach (model.cells_from[q]) model.cells_from[q] = 0;
+    cycles(2500);
+    egress.measuring = 0;
+    worst = rates_worst("after drops");
+    if (worst < 990) fail($sformatf("after the drops the worst egress port carried %0d words per 1000 cycles", worst));
+    all = 0;
+    foreach (model.cells_from[q]) all += model.cells_from[q];
+    share = model.cells_from[p];
+    $display("port %0d sent %0d of %0d cells in the window", p, share, all);
+    if (share * PORTS * 10 < all * 9)
+      fail($sformatf("port %0d sent %0d of %0d cells after its drops, under 90%% of a fair share", p, share, all));
+  endtask
+
+  // Parity injections, late cells, and the timeout itself
+  task automatic test_errors();
+    int        made;
+    int        n;
+    bit [31:0] data;
+    int        timeouts[2] = '{300, 0};
+
+    foreach (ingress.load[q]) ingress.load[q] = 20;
+
+    for (int i = 0; i < 6; i++) begin
+      int p = random.below(PORTS);
+      int k = random.below(PLANES);
+      int d = random.below(PORTS);
+      ingress.load[p] = 0;
+      wait_port_idle(p);
+      // The first one replaces an armed drop, which must then never be made
+      if (i == 0) cfg_write(A_INJECT, inject_value(1, 0, p, (k + 1) % PLANES));
+      cfg_write(A_INJECT, inject_value(0, 1, p, k));
+      made = model.parity_made;
+      n = 0;
+      while (model.parity_made == made && n < 3000) begin
+        if (ingress.voq[p][d].size() < 2) ingress.push(p, d);
+        @(posedge core_clk);
+        n++;
+      end
+      if (model.parity_made == made) fail($sformatf("parity injection %0d on port %0d plane %0d never made", i, p, k));
+      check_later(A_PARITY, d);
+      cfg_check(A_INJECT);
+      ingress.load[p] = 20;
+    end
+
+    // Late cells: the whole cell held past a short timeout, the next one sent
+    ingress.stop_traffic();
+    drain();
+    cfg_write(A_TIMEOUT, 40);
+    for (int i = 0; i < 3; i++) begin
+      int p = random.below(PORTS);
+      int d = random.below(PORTS);
+      ingress.hold_next(p, d, 1, 0, 150);
+      ingress.push(p, d, 2);
+      check_later(A_LOST, d);
+      check_later(A_DROPPED, d);
+      cycles(300);
+    end
+
+    // The expected cell's header is in, the rest held past the timeout
+    for (int i = 0; i < 3; i++) begin
+      int p = random.below(PORTS);
+      int d = random.below(PORTS);
+      ingress.hold_next(p, d, 0, 8, 150);
+      ingress.push(p, d, 2);
+      check_later(A_LOST, d);
+      cycles(300);
+    end
+
+    // A drop holds the next cell of its flow for TIMEOUT cycles, and 0 acts as 1
+    foreach (timeouts[i]) begin
+      int     p = random.below(PORTS);
+      int     k = random.below(PLANES);
+      int     d = random.below(PORTS);
+      longint delay;
+      cfg_write(A_TIMEOUT, timeouts[i]);
+      cfg_read(A_TIMEOUT, data);
+      cfg_write(A_INJECT, inject_value(1, 0, p, k));
+      made = model.drops_made;
+      n = 0;
+      while (model.drops_made == made && n < 3000) begin
+        if (ingress.voq[p][d].size() < 2) ingress.push(p, d);
+        @(posedge core_clk);
+        n++;
+      end
+      ingress.push(p, d);
+      n = 0;
+      while ((ingress.queued() > 0 || ingress.busy_lanes() > 0 || model.outstanding() > 0) && n < 3000) begin
+        @(posedge core_clk);
+        n++;
+      end
+      delay = model.delivered_at[d] - model.drop_cycle;
+      $display("TIMEOUT %0d: the cells behind a drop left %0d cycles after it", timeouts[i], delay);
+      if (delay < timeouts[i] || delay > timeouts[i] + 150)
+        fail($sformatf("TIMEOUT %0d: the cells behind a drop left %0d cycles after it", timeouts[i], delay));
+      check_later(A_LOST, d);
+    end
+    cfg_write(A_TIMEOUT, TIMEOUT_RESET);
+  endtask
+
+  // Plane masks under traffic, every plane off, register map
+  task automatic test_planes();
+    bit [31:0] data;
+    longint    grants_before;
+    int        n;
+    bit [7:0]  unlisted[$] = '{8'h07, 8'h0F, 8'h18, 8'h1F, 8'h40, 8'hFF};
+
+    foreach (ingress.load[p]) ingress.load[p] = 110;
+    cycles(500);
+
+    repeat (4) begin
+      bit [7:0] mask;
+      do mask = 8'(random.next()); while (mask == 0);
+      cfg_write(A_PLANE_EN, mask);
+      cycles(150 + random.below(150));
+      cfg_check(A_PLANE_EN);
+    end
+
+    // No plane: requests wait, then go on
+    cfg_write(A_PLANE_EN, 0);
+    model.forbid_all = 1;
+    cycles(300);
+    if (ing_req == 0) fail("no requests waiting while every plane is disabled");
+    model.forbid_all = 0;
+    grants_before = ingress.grants;
+    cfg_write(A_PLANE_EN, 32'hFF);
+    n = 0;
+    while (ingress.grants == grants_before && n < 200) begin
+      @(posedge core_clk);
+      n++;
+    end
+    if (ingress.grants == grants_before) fail("no grant within 200 cycles of PLANE_EN enabling the planes again");
+
+    // Writes and reads during traffic
+    cfg_check(A_ID);
+    cfg_write(A_ID, 32'h1234_5678);
+    cfg_check(A_ID);
+    for (int i = 0; i < 2; i++) begin
+      cfg_write(A_TIMEOUT, 32'hFFFF_0000 | (32'h0300 + random.below(32'hF000)));
+      cfg_check(A_TIMEOUT);
+    end
+    cfg_write(A_PLANE_EN, 32'hFFFF_FF00 | 32'h5A);
+    cfg_check(A_PLANE_EN);
+    cfg_write(A_PLANE_EN, 32'hFF);
+    cfg_check(A_BIST_START);
+    cfg_write(A_BIST_STATE, 32'hFFFF_FFFF);
+    cfg_read(A_BIST_STATE, data);
+    if (data != 0) fail($sformatf("BIST_STATE 0x%08h without any BIST", data));
+    cfg_write(A_BIST_FAIL, 32'hFFFF_FFFF);
+    cfg_read(A_BIST_FAIL, data);
+    if (data != 0) fail($sformatf("BIST_FAIL 0x%08h without any BIST", data));
+    foreach (unlisted[i]) begin
+      cfg_write(unlisted[i], random.next());
+      cfg_check(unlisted[i]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      int p = random.below(PORTS);
+      int d = random.below(PORTS);
+      cfg_write(A_GRANTED + 8'(p), random.next());
+      cfg_write(A_SENT + 8'(d), random.next());
+      check_later(A_GRANTED, p);
+      check_later(A_SENT, d);
+    end
+
+    // INJECT holds what it is given while no grant meets it
+    drain();
+    for (int i = 0; i < 3; i++) begin
+      cfg_write(A_INJECT, 32'hFFFF_F000 | random.next() | 32'h1 << i % 2);
+      cfg_check(A_INJECT);
+    end
+    cfg_write(A_INJECT, 0);
+    cfg_check(A_INJECT);
+  endtask
+
+  // BIST on two ports under saturated traffic
+  task automatic test_bist();
+    int        d1 = random.below(PORTS);
+    int        d2 = (d1 + 1 + random.below(PORTS - 1)) % PORTS;
+    bit [7:0]  ports = 8'((1 << d1) | (1 << d2));
+    int        stage[PORTS] = '{default: 0};
+    longint    base[PORTS]  = '{default: 0};
+    bit [31:0] data;
+    int        n;
+    bit        restarted;
+
+    check_later(A_SENT, d1);
+    check_later(A_SENT, d2);
+    ingress.saturate(8'hFF);
+    cycles(600);
+
+    // Port d1 keeps its egress credits back, so it must show waiting
+    egress.hold[d1] = 1;
+    cycles(50);
+    cfg_write(A_BIST_START, ports);
+    foreach (stage[d]) stage[d] = 0;
+    cycles(200);
+    bist_poll(ports, base, stage);
+    if (stage[d1] != 1) fail($sformatf("port %0d not waiting while its cells are held back (stage %0d)", d1, stage[d1]));
+    egress.hold[d1] = 0;
+
+    n = 0;
+    restarted = 0;
+    while ((stage[d1] != 3 || stage[d2] != 3) && n < 60) begin
+      bist_poll(ports, base, stage);
+      if (stage[d1] == 2 && !restarted) begin
+        cfg_write(A_BIST_START, 8'(1 << d1));
+        restarted = 1;
+      end
+      n++;
+    end
+    if (stage[d1] != 3 || stage[d2] != 3) fail($sformatf("BIST on ports %0d and %0d not done", d1, d2));
+    cfg_read(A_BIST_FAIL, data);
+    if (data != 0) fail($sformatf("BIST_FAIL 0x%08h", data));
+    bist_reopened(ports);
+
+    // A second start on d1 clears its done
+    cfg_write(A_BIST_START, 8'(1 << d1));
+    stage[d1] = 0;
+    bist_poll(8'(1 << d1), base, stage);
+    if (stage[d1] == 3) fail($sformatf("port %0d still shows done after a new BIST start", d1));
+    n = 0;
+    do begin
+      bist_poll(8'(1 << d1), base, stage);
+      n++;
+    end while (stage[d1] != 3 && n < 60);
+    if (stage[d1] != 3) fail($sformatf("second BIST on port %0d not done", d1));
+    cfg_read(A_BIST_STATE, data);
+    if (!data[16 + d2]) fail($sformatf("port %0d lost its done bit, BIST_STATE 0x%08h", d2, data));
+    cfg_read(A_BIST_FAIL, data);
+    if (data != 0) fail($sformatf("BIST_FAIL 0x%08h", data));
+    bist_reopened(8'(1 << d1));
+    cycles(500);
+  endtask
+
+  // One read of BIST_STATE: stage 1 waiting, 2 running, 3 done, never back. A cell
+  // admitted before the start may still be granted while the port waits, none once it runs.
+  task automatic bist_poll(bit [7:0] ports, ref longint base[PORTS], ref int stage[PORTS]);
+    longint    seen[PORTS];
+    bit [31:0] data;
+    foreach (seen[d]) seen[d] = model.grants_for[d];
+    cfg_read(A_BIST_STATE, data);
+    for (int d = 0; d < PORTS; d++) begin
+      bit [2:0] bits = {data[16 + d], data[8 + d], data[d]};
+      int state;
+      if (!ports[d]) continue;
+      case (bits)
+        3'b001:  state = 1;
+        3'b010:  state = 2;
+        3'b100:  state = 3;
+        default: begin
+          fail($sformatf("port %0d: BIST_STATE 0x%08h shows %03b", d, data, bits));
+          state = stage[d];
+        end
+      endcase
+      if (state < stage[d]) fail($sformatf("port %0d: BIST went back from stage %0d to %0d", d, stage[d], state));
+      if (state == 2 && stage[d] == 2 && seen[d] != base[d])
+        fail($sformatf("port %0d: %0d cells granted for it while its BIST runs", d, seen[d] - base[d]));
+      if (state == 2 && stage[d] != 2) base[d] = model.grants_for[d];
+      stage[d] = state;
+    end
+  endtask
+
+  task automatic bist_reopened(bit [7:0] ports);
+    for (int d = 0; d < PORTS; d++) begin
+      int n = 0;
+      longint start = model.grants_for[d];
+      if (!ports[d]) continue;
+      while (model.grants_for[d] == start && n < 300) begin
+        @(posedge core_clk);
+        n++;
+      end
+      if (model.grants_for[d] == start) fail($sformatf("port %0d: no grant within 300 cycles of its BIST done", d));
+    end
+  endtask
+
+  // Wait for a moment with cells half sent at both ends
+  task automatic wait_mid_cell(int limit = 400);
+    int n = 0;
+    bit mid;
+    do begin
+      @(posedge core_clk);
+      n++;
+      mid = 0;
+      foreach (egress.word_at[d])
+        if (egress.word_at[d] > 0) mid = 1;
+      if (mid) begin
+        mid = 0;
+        foreach (ingress.lane_beat[l])
+          if (ingress.lane_beat[l] > 0) mid = 1;
+      end
+    end while (!mid && n < limit);
+  endtask
+
+  // Core reset alone, at its minimum length, with traffic in flight
+  task automatic test_core_reset();
+    bit [31:0] data;
+    foreach (ingress.load[p]) ingress.load[p] = 120;
+    ingress.fill[random.below(PORTS)][random.below(PORTS)] = 3;
+    egress.delay_max = 3;
+
+    for (int i = 0; i < 3; i++) begin
+      cycles(300 + random.below(300));
+      cfg_write(A_PLANE_EN, 8'hF7);
+      cfg_write(A_TIMEOUT, 32'h0777);
+      wait_mid_cell();
+      fork
+        pulse_core_reset(64);
+        begin
+          // An access in the first cfg cycle after the reset ends
+          wait (core_rst_n == 0);
+          wait (core_rst_n == 1);
+          cfg_read(A_PLANE_EN, data);
+          if (data != 32'hFF) fail($sformatf("PLANE_EN 0x%08h after a core reset", data));
+        end
+      join
+      wait_ready();
+      cfg_check(A_TIMEOUT);
+      cfg_check(A_INJECT);
+    end
+    cycles(800);
+  endtask
+
+  // cfg reset alone, at its minimum length, during accesses and traffic
+  task automatic test_cfg_reset();
+    foreach (ingress.load[p]) ingress.load[p] = 120;
+    cycles(400);
+    for (int i = 0; i < 5; i++) begin
+      bit [31:0] value = 32'h0500 + random.below(32'h0800);
+      fork
+        cfg_write(A_TIMEOUT, value);
+        begin
+          @(cfg_req_raised);
+          repeat (random.below(8)) @(posedge cfg_clk);
+          pulse_cfg_reset(4);
+        end
+      join
+      cfg_check(A_TIMEOUT);
+      cfg_check(A_ID);
+      cycles(100 + random.below(200));
+    end
+    cfg_write(A_TIMEOUT, TIMEOUT_RESET);
+    cycles(300);
+  endtask
+
+  // Each reset started in each cycle of an access
+  task automatic test_reset_sweep();
+    bit [31:0] data;
+    foreach (ingress.load[p]) ingress.load[p] = 40;
+    cycles(300);
+
+    for (int offset = 0; offset < 11; offset++) begin
+      bit [31:0] value = 32'h0500 + offset;
+      realtime   fall;
+      realtime   rise;
+      realtime   acked;
+      fork
+        begin
+          cfg_write(A_TIMEOUT, value);
+          acked = cfg_ack_rise;
+        end
+        begin
+          @(cfg_req_raised);
+          repeat (offset) @(posedge cfg_clk);
+          #(1.3 + 0.7 * offset);
+          fall = $realtime;
+          core_rst_n = 0;
+          repeat (64) @(posedge core_clk);
+          #(period_ns * 0.41);
+          core_rst_n = 1;
+          rise = $realtime;
+        end
+      join
+
+      // A write acknowledged up to three cfg cycles into the reset was made before it and
+      // is cleared. Any later one is held and made on the registers as reset.
+      cfg_read(A_TIMEOUT, data, 0);
+      $display("core reset in cfg cycle %0d of a write: cfg_ack rose %0.1f ns after core_rst_n fell, TIMEOUT 0x%0h",
+               offset, acked - fall, data);
+      if (acked <= fall + 30.0) begin
+        if (data != TIMEOUT_RESET)
+          fail($sformatf("write acknowledged before a core reset: TIMEOUT 0x%08h, not its reset value", data));
+      end else if (acked > rise) begin
+        if (data != value)
+          fail($sformatf("write held over a core reset: TIMEOUT 0x%08h, written 0x%08h", data, value));
+      end else begin
+        fail($sformatf("cfg_ack rose %0.1f ns into a core reset", acked - fall));
+      end
+      model.settle(A_TIMEOUT, data);
+      wait_ready();
+      cycles(30);
+    end
+
+    for (int offset = 0; offset < 11; offset++) begin
+      bit [31:0] value = 32'h0600 + offset;
+      fork
+        cfg_write(A_TIMEOUT, value);
+        begin
+          @(cfg_req_raised);
+          repeat (offset) @(posedge cfg_clk);
+          #(1.1 + 0.7 * offset);
+          cfg_rst_n = 0;
+          repeat (4) @(posedge cfg_clk);
+          #(1.1 + 0.7 * offset);
+          cfg_rst_n = 1;
+        end
+      join
+      cfg_read(A_TIMEOUT, data);
+      model.settle(A_TIMEOUT, data);
+      cycles(50);
+    end
+    cfg_write(A_TIMEOUT, TIMEOUT_RESET);
+    cycles(300);
+  endtask
+
+  // Both resets together, from random points of traffic and access
+  task automatic test_both_reset();
+    for (int i = 0; i < 3; i++) begin
+      foreach (ingress.load[p]) ingress.load[p] = random.below(200);
+      if (random.chance(500)) ingress.fill[random.below(PORTS)][random.below(PORTS)] = 3;
+      egress.delay_max = random.below(4);
+      cycles(300 + random.below(400));
+      fork
+        if (random.chance(700)) cfg_write(random.chance(500) ? A_TIMEOUT : A_PLANE_EN, 32'h0000_0081 + random.below(32'h700));
+        begin
+          int skew = random.below(9000);
+          int core_low = 64 + random.below(80);
+          int cfg_low = 4 + random.below(5);
+          #((12000 + random.below(60000)) * 1ps);
+          fork
+            begin
+              #(random.below(2) * skew * 1ps);
+              core_rst_n = 0;
+              repeat (core_low) @(posedge core_clk);
+              #(period_ns * 0.3);
+              core_rst_n = 1;
+            end
+            begin
+              #(random.below(2) * skew * 1ps);
+              cfg_rst_n = 0;
+              repeat (cfg_low) @(posedge cfg_clk);
+              #3.3;
+              cfg_rst_n = 1;
+            end
+          join
+        end
+      join
+      // The access in progress is abandoned, and the next one goes out as soon as the
+      // cfg side allows, held until the core is out of reset
+      model.settle_reset_values();
+      cfg_check(A_TIMEOUT);
+      cfg_check(A_PLANE_EN);
+      cfg_check(A_ID);
+      wait_ready();
+    end
+    cycles(600);
+  endtask
+
+  // Run selection
+  function automatic longint unsigned name_seed(string name);
+    longint unsigned h = 64'hCBF2_9CE4_8422_2325;
+    foreach (name[i]) h = (h ^ name[i]) * 64'h0000_0100_0000_01B3;
+    return h;
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = name_seed(test_name);
+    model   = new(seed);
+    ingress = new(model, seed + 1);
+    egress  = new(model, seed + 2);
+    random  = new(seed + 3);
+    case (test_name)
+      "workload", "bist", "core_reset", "cfg_reset", "both_reset": watchdog_cycles = 10000;
+      "single_flow", "errors":                                     watchdog_cycles = 12000;
+      "planes", "reset_sweep":                                     watchdog_cycles = 16000;
+      default:                                                     watchdog_cycles = 20000;
+    endcase
+
+    case (test_name)
+      "ordering": begin
+        ingress.slow_answer     = 300;
+        ingress.skip_beat       = 60;
+        egress.initial_credits  = 4 + random.below(60);
+        egress.delay_max        = 6;
+        egress.stall            = 150;
+      end
+      "core_reset", "both_reset": ingress.slow_answer = 200;
+      default: ;
+    endcase
+
+    $display("test %s, seed %0d, core_clk %0.4f ns", test_name, seed, period_ns);
+    power_up();
+    case (test_name)
+      "workload":    test_workload();
+      "single_flow": test_single_flow();
+      "ordering":    test_ordering();
+      "drops":       test_drops();
+      "errors":      test_errors();
+      "planes":      test_planes();
+      "bist":        test_bist();
+      "core_reset":  test_core_reset();
+      "cfg_reset":   test_cfg_reset();
+      "reset_sweep": test_reset_sweep();
+      "both_reset":  test_both_reset();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+    if (counters_to_check.size() == 0 && test_name != "ordering") begin
+      check_later(A_GRANTED, random.below(PORTS));
+      check_later(A_SENT, random.below(PORTS));
+    end
+    check_counters();
+    model.final_check();
+    $display("%0d cells granted, %0d beats sent, %0d cells out, %0d cycles", ingress.grants, ingress.beats,
+             egress.cells_out, core_cycle);
+    finished = 1;
+    $finish;
+  end
+
+  always @(posedge core_clk)
+    if (core_cycle == watchdog_cycles) begin
+      fail($sformatf("watchdog: run not finished after %0d cycles", watchdog_cycles));
+      $finish;
+    end
+
+  final begin
+    if (!finished && errors == 0) fail("run ended early");
+    if (errors == 0) $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+  end
