@@ -12,6 +12,7 @@ include tools/tools.mk
 BUILD := build
 
 # Kit
+export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 VTS := LVT RVT SLVT
@@ -30,6 +31,7 @@ export TYP_LIBS  := $(call cell_libs,TT)
 
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
@@ -77,7 +79,7 @@ PLANE_SDC_FILES := $(PLANE_SDC) constraints/plane/common.sdc
 
 plane_env = RESULTS=$(PLANE) DESIGN=plane SDC_FILE=$(PLANE_SDC)
 
-.PHONY: synth-plane floorplan-plane pdn-plane place-plane views-plane
+.PHONY: synth-plane floorplan-plane pdn-plane place-plane cts-plane route-plane final-plane views-plane
 
 synth-plane:
 	$(call stage,$(PLANE)/1_synth.sha1, \
@@ -107,22 +109,42 @@ pdn-plane: floorplan-plane
 
 place-plane: pdn-plane
 	$(call stage,$(PLANE)/4_place.sha1, \
-	  $(PLANE)/3_pdn.odb $(PLANE_SDC_FILES) $(FLOW_DIR)/plane/place.tcl $(LAYOUT_COMMON), \
+	  $(PLANE)/3_pdn.odb $(PLANE_SDC_FILES) $(FLOW_DIR)/plane/place.tcl $(FLOW_DIR)/scan_stitch.tcl \
+	  $(LAYOUT_COMMON), \
 	  $(SLOW_LIBS) $(DONT_USE), \
-	  $(PLANE)/4_place.odb $(PLANE)/4_place.def, \
+	  $(PLANE)/4_place.odb $(PLANE)/4_place.def $(PLANE)/scan_chains.txt, \
 	  $(plane_env) $(call PNR_RUN,$(FLOW_DIR)/plane/place.tcl,$(PLANE)/4_place.log))
 
-# Abstract and timing views of the placed tile for the top, one session a
+# Clock tree, with setup and hold repaired against it
+cts-plane: place-plane
+	$(call stage,$(PLANE)/5_cts.sha1, \
+	  $(PLANE)/4_place.odb $(PLANE_SDC_FILES) $(FLOW_DIR)/plane/cts.tcl $(LAYOUT_COMMON), \
+	  $(SLOW_LIBS) $(FAST_LIBS) $(TYP_LIBS) $(DONT_USE), \
+	  $(PLANE)/5_cts.odb, \
+	  $(plane_env) $(call PNR_RUN,$(FLOW_DIR)/plane/cts.tcl,$(PLANE)/5_cts.log))
+
+# Routing, fill, and the routed database, netlist and GDS that sign-off reads
+route-plane: cts-plane
+	$(call stage,$(PLANE)/6_route.sha1, \
+	  $(PLANE)/5_cts.odb $(PLANE_SDC_FILES) $(FLOW_DIR)/plane/route.tcl $(LAYOUT_COMMON), \
+	  $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE) $(CELL_GDS), \
+	  $(PLANE)/final.odb $(PLANE)/final.def $(PLANE)/final.v $(PLANE)/final.gds, \
+	  $(plane_env) $(call PNR_RUN,$(FLOW_DIR)/plane/route.tcl,$(PLANE)/6_route.log))
+
+# Abstract and timing views of the routed tile for the top, one session a
 # corner, from the constraints without the driving cell
-views-plane: place-plane
-	$(call stage,$(PLANE)/5_views.sha1, \
-	  $(PLANE)/4_place.odb $(PLANE_SDC_FILES) $(FLOW_DIR)/plane/views.tcl $(LAYOUT_COMMON), \
+final-plane: route-plane
+	$(call stage,$(PLANE)/7_final.sha1, \
+	  $(PLANE)/final.odb $(PLANE_SDC_FILES) $(FLOW_DIR)/plane/finish.tcl $(LAYOUT_COMMON), \
 	  $(SLOW_LIBS) $(FAST_LIBS) $(TYP_LIBS), \
 	  $(PLANE)/plane.lef $(PLANE)/plane_slow.lib $(PLANE)/plane_fast.lib $(PLANE)/plane_typ.lib, \
 	  for corner in slow fast typ; do \
 	    $(plane_env) SDC_NO_DRIVER=1 VIEW_CORNER=$$corner \
-	    $(call PNR_RUN,$(FLOW_DIR)/plane/views.tcl,$(PLANE)/5_views_$$corner.log); \
+	    $(call PNR_RUN,$(FLOW_DIR)/plane/finish.tcl,$(PLANE)/7_final_$$corner.log); \
 	  done)
+
+# The top reads the views of the routed tile
+views-plane: final-plane
 
 # ---------------------------------------------------------------------------
 # Top
@@ -169,9 +191,10 @@ pdn-bfe: floorplan-bfe
 
 place-bfe: pdn-bfe
 	$(call stage,$(BFE)/4_place.sha1, \
-	  $(BFE)/3_pdn.odb $(BFE_MACRO_LIBS) $(BFE_SDC_FILES) $(FLOW_DIR)/bfe/place.tcl $(LAYOUT_COMMON), \
+	  $(BFE)/3_pdn.odb $(BFE_MACRO_LIBS) $(BFE_SDC_FILES) $(FLOW_DIR)/bfe/place.tcl \
+	  $(FLOW_DIR)/scan_stitch.tcl $(PLANE)/scan_chains.txt $(LAYOUT_COMMON), \
 	  $(SLOW_LIBS) $(DONT_USE), \
-	  $(BFE)/4_place.odb $(BFE)/4_place.def, \
+	  $(BFE)/4_place.odb $(BFE)/4_place.def $(BFE)/scan_chains.txt, \
 	  $(bfe_env) $(call PNR_RUN,$(FLOW_DIR)/bfe/place.tcl,$(BFE)/4_place.log))
 
 # ---------------------------------------------------------------------------

@@ -1,36 +1,43 @@
 # Landing checks: the function groups of sign-off, the flow at full size as
 # far as it goes, the early sign-off of each placed level, and the project's
 # own floorplan and flow checks. Misses listed in signoff/pending don't fail.
+# The function checks and the layout run side by side.
 
 PYTHON ?= /usr/bin/python3
 CI_DIR := $(BUILD)/ci
 SIGNOFF := signoff
 KIT_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
 
-.PHONY: ci ci-function ci-early ci-own ci-selftest
+.PHONY: ci ci-function ci-layout ci-early ci-own ci-selftest
 
-ci: ci-selftest ci-function flow ci-early ci-own
+ci: ci-selftest
+	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
+
+ci-layout: flow
+	$(MAKE) --no-print-directory ci-early ci-own
 
 # The project's own checks must fail on known bad inputs
 ci-selftest:
+	@mkdir -p $(CI_DIR)
 	! $(PYTHON) scripts/check_floorplan.py --plane tests/cases/floorplan_bad_plane.def \
-	  --plane-flow /dev/null --lef $(TECH_LEF) $(foreach lef,$(CELL_LEFS),--lef $(lef)) > $(BUILD)/selftest_floorplan.log
-	grep -q '^FAIL floorplan_plane_pin_sides' $(BUILD)/selftest_floorplan.log
-	grep -q '^FAIL floorplan_plane_utilization' $(BUILD)/selftest_floorplan.log
-	! $(PYTHON) scripts/check_flow.py --level plane tests/cases/flow_bad.log > $(BUILD)/selftest_flow.log
-	grep -q '^FAIL flow_plane_setup' $(BUILD)/selftest_flow.log
-	grep -q '^FAIL slvt_plane' $(BUILD)/selftest_flow.log
+	  --plane-flow /dev/null --lef $(TECH_LEF) $(foreach lef,$(CELL_LEFS),--lef $(lef)) > $(CI_DIR)/selftest_floorplan.log
+	grep -q '^FAIL floorplan_plane_pin_sides' $(CI_DIR)/selftest_floorplan.log
+	grep -q '^FAIL floorplan_plane_utilization' $(CI_DIR)/selftest_floorplan.log
+	! $(PYTHON) scripts/check_flow.py --level plane tests/cases/flow_bad.log > $(CI_DIR)/selftest_flow.log
+	grep -q '^FAIL flow_plane_setup' $(CI_DIR)/selftest_flow.log
+	grep -q '^FAIL slvt_plane' $(CI_DIR)/selftest_flow.log
 
 ci-function:
 	@mkdir -p $(CI_DIR)
-	$(SIGNOFF) run signoff/plane.toml --only lock,design,bench -j 4 --out $(CI_DIR)/plane_function
-	$(SIGNOFF) run signoff/bfe.toml --only lock,design,bench -j 4 --out $(CI_DIR)/bfe_function
+	$(SIGNOFF) run signoff/plane.toml --only lock,design,bench,mutants -j 3 --out $(CI_DIR)/plane_function
+	$(SIGNOFF) run signoff/bfe.toml --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/bfe_function
 
-ci-early: place-plane place-bfe
-	$(SIGNOFF) run signoff/plane.toml --early $(PLANE)/4_place.def --out $(CI_DIR)/plane_early
-	$(SIGNOFF) run signoff/bfe.toml --early $(BFE)/4_place.def --out $(CI_DIR)/bfe_early
+ci-early:
+	@mkdir -p $(CI_DIR)
+	$(SIGNOFF) run signoff/plane.toml --early $(PLANE)/4_place.def -j 2 --out $(CI_DIR)/plane_early
+	$(SIGNOFF) run signoff/bfe.toml --early $(BFE)/4_place.def -j 4 --out $(CI_DIR)/bfe_early
 
-ci-own: place-plane place-bfe
+ci-own:
 	$(PYTHON) scripts/check_floorplan.py --pending signoff/pending \
 	  --plane $(PLANE)/4_place.def --plane-flow $(wildcard $(FLOW_DIR)/plane/*.tcl) \
 	  --bfe $(BFE)/4_place.def --bfe-flow $(wildcard $(FLOW_DIR)/bfe/*.tcl) \
