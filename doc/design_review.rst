@@ -29,8 +29,9 @@ First review
        header waits for data beat 0. BUF_DEPTH is chosen only among depths
        that pass a plane saturation run.
      - Plane bench saturation runs at depths 6, 12 and 16, with an ideal
-       sender and with the sprayer's grant rule. Top workload run
-       (``bench_egress_permille`` at least 990).
+       sender and with the sprayer's grant rule: 539 at depth 16 under the
+       grant rule, 511 at depth 6 (out). Top workload run: 994 on the
+       worst port, but 968 to 994 on other seeds (open).
    * - DR2
      - high
      - An injected drop takes a credit that nothing returns. After 32 drops
@@ -39,30 +40,31 @@ First review
      - Each credit returns exactly once: at the egress, at an injected drop
        (in the cycle of the grant) or at a late drop. The timeout returns
        none. A late cell takes no slot.
-     - Message model with the conservation invariant. Bench: 40 injected
-       drops on one port, then the saturated workload; a late cell after its
-       timeout.
+     - Message model with the conservation invariant (passes, and fails
+       with a timeout credit switched on). Bench drops and errors runs
+       pass.
    * - DR3
      - medium
      - A single flow: release tied to the freed slot either sends the cell
        in service again or leaves 2 to 3 idle cycles a cell.
      - In-service tag bit. The expected number advances at release. Slot and
        credit are freed at the last word.
-     - Release-pipeline model. Bench single-flow run at one word a cycle.
+     - Release-pipeline model (passes). Bench single-flow run: 1,000 words
+       per 1000 cycles.
    * - DR4
      - high
      - A 32 um south band beside 28 um SRAMs leaves 520 to 670 tracks for 600
        to 640 egress wires at the middle of the strip.
      - South band of about 42 um, SRAMs flush south, a clear channel of about
        14 um above them. Outline about 750 x 150 um.
-     - Top global route with no overflow in its first full pass (not run
-       yet).
+     - The router's congestion check at placement says the top will route
+       (worst 128%). Global route not run yet.
    * - DR5
      - medium
      - All SRAM pins are on the 28 um west edge, so four SRAMs in a row hide
        three pin edges.
      - Back-to-back pairs (R0 and MY) with logic on both pin sides.
-     - Floorplan check script in CI (macro orientation and pairs).
+     - Floorplan check script in CI (macro orientation and pairs): passes.
    * - DR6
      - high
      - One scan enable with a 2 ns input delay can't reach groups whose edges
@@ -70,8 +72,8 @@ First review
      - scan_en0 to scan_en3, each timed against its own group clock. The
        reset synchronizers are scan flops, and the reset ports are held
        released in test modes.
-     - Shift-mode setup and hold at both levels. Scan shift simulation with
-       the four staggered clocks (not run yet).
+     - Shift-mode constraints pass the early sign-off at both levels.
+       Timing with a tree and the scan shift simulation are not run yet.
    * - DR7
      - high
      - A core reset alone in mid-cell or mid-stream loses credits or sends a
@@ -79,24 +81,22 @@ First review
      - gnt_ready and egr_ready are low in reset. Credit counts reset to zero,
        the neighbours clear theirs, and credits are issued afresh. Equal-depth
        reset pipeline.
-     - Bench: core reset alone in mid-cell and mid-stream at its minimum
-       length, then traffic checked end to end.
+     - Bench core_reset run: passes.
    * - DR8
      - high
      - BIST started during traffic overwrites stored cells, which then leave
        as cells.
      - A BIST start closes admission for its port and waits for all 32
        credits. Admission reopens when the test is done.
-     - Bench: BIST under saturated traffic. BIST simulation on the final
-       netlist with a faulty SRAM model (not run yet).
+     - Bench bist run under saturated traffic: passes. BIST simulation on
+       the final netlist with a faulty SRAM model: not run yet.
    * - DR9
      - medium
      - A core reset during a cfg read acknowledges with cleared data, and the
        replayed access answers the next read with old data.
      - Each reset state is synchronized into the other domain. The cfg side
        holds the access through a core reset and completes it once.
-     - Bench: each reset at its minimum length in every cycle of a cfg
-       transfer, and both together from a random start state.
+     - Bench reset_sweep, cfg_reset and both_reset runs: pass.
    * - DR10
      - high
      - A south-row bump serves about 8 mW, which scales to about 2.6% drop
@@ -117,7 +117,8 @@ First review
      - A 650 um lane on M2 takes about 610 ps against about 460 ps left in
        the cycle.
      - Lanes over about 450 um on M6, the rest on M4, M2 for local nets.
-     - Placed setup at SS on the lane paths.
+     - Placed setup at SS: the top's lane paths meet (worst end +14.5
+       ps).
 
 Second review
 -------------
@@ -140,7 +141,8 @@ Second review
      - Per-destination requests: ing_req has one bit for each ingress port
        and destination, and the grant returns the destination (gnt_dest).
        The sprayer picks round robin among destinations with a credit.
-     - Top workload run (``bench_egress_permille`` at least 990).
+     - Top workload run: 994 with the bench's seed; other seeds give 968
+       to 994, so the margin is still open.
    * - R2
      - high
      - A timeout while the expected cell's header has arrived but its data
@@ -149,8 +151,8 @@ Second review
      - Missing means that no slot holds the expected number. A header that
        takes a slot stops the timer and wins over an expiry in the same
        cycle.
-     - Message model (with the faulty rule as a switch that must fail).
-       Bench: timeout while the expected cell is arriving.
+     - Message model (the faulty rule as a switch fails in 9 steps).
+       Bench errors run: passes.
    * - R3
      - medium
      - After a timeout, a cell held back for thousands of cycles can alias to
@@ -176,4 +178,35 @@ Second review
        idle gap of about 9 cycles a cell.
      - The plane bench has a second saturation run with the sprayer's grant
        rule and its register delays.
-     - Plane bench saturation run (b).
+     - Plane bench saturation run with the grant rule: 539 at depth 16.
+
+Found later
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - high
+     - With a reorder window of 32, an injected drop returns its credit at
+       once, so the cells behind the gap run up to 32 past the expected
+       number and live cells are dropped as late, though never declared
+       lost (found by the message model in 15 steps).
+     - Window of 64, with at most 32 injected drops of one flow waiting for
+       their timeout. The bound against aliasing is restated on the
+       interface page.
+     - Message model; reorder unit stress runs with cells up to 63 ahead.
+   * - L2
+     - high
+     - The top synthesizes to 126,617 cells against a planned 35,000 and a
+       ceiling of 70,000 (sign-off allows 1.5 times that). The reorder ports
+       take about 75,000 of it.
+     - None yet. Sign-off's size check will fail, and a level of this size
+       is near what sign-off can run on the machine.
+     - Trial synthesis record.

@@ -20,9 +20,10 @@ ci-layout: flow
 ci-selftest:
 	@mkdir -p $(CI_DIR)
 	! $(PYTHON) scripts/check_floorplan.py --plane tests/cases/floorplan_bad_plane.def \
-	  --plane-flow /dev/null --lef $(TECH_LEF) $(foreach lef,$(CELL_LEFS),--lef $(lef)) > $(CI_DIR)/selftest_floorplan.log
+	  --plane-chains tests/cases/scan_chains_bad.txt --plane-flow /dev/null --lef $(TECH_LEF) $(foreach lef,$(CELL_LEFS),--lef $(lef)) > $(CI_DIR)/selftest_floorplan.log
 	grep -q '^FAIL floorplan_plane_pin_sides' $(CI_DIR)/selftest_floorplan.log
 	grep -q '^FAIL floorplan_plane_utilization' $(CI_DIR)/selftest_floorplan.log
+	grep -q '^FAIL floorplan_plane_chain_lengths' $(CI_DIR)/selftest_floorplan.log
 	! $(PYTHON) scripts/check_flow.py --level plane tests/cases/flow_bad.log > $(CI_DIR)/selftest_flow.log
 	grep -q '^FAIL flow_plane_setup' $(CI_DIR)/selftest_flow.log
 	grep -q '^FAIL slvt_plane' $(CI_DIR)/selftest_flow.log
@@ -40,7 +41,9 @@ ci-early:
 ci-own:
 	$(PYTHON) scripts/check_floorplan.py --pending signoff/pending \
 	  --plane $(PLANE)/4_place.def --plane-flow $(wildcard $(FLOW_DIR)/plane/*.tcl) \
+	  --plane-chains $(PLANE)/scan_chains.txt \
 	  --bfe $(BFE)/4_place.def --bfe-flow $(wildcard $(FLOW_DIR)/bfe/*.tcl) \
+	  --bfe-chains $(BFE)/scan_chains.txt \
 	  $(foreach lef,$(KIT_LEFS) $(PLANE)/plane.lef,--lef $(lef))
 	$(PYTHON) scripts/check_flow.py --pending signoff/pending \
 	  --level plane $(PLANE)/4_place.log --level bfe $(BFE)/4_place.log

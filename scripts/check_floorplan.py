@@ -64,7 +64,6 @@ class Def:
                     "x": int(place.group(2)) / self.units if place else None,
                     "y": int(place.group(3)) / self.units if place else None,
                 }
-        self.scan_chains = re.findall(r"^\s*-\s+(\S+)\s*$", re.search(r"^SCANCHAINS \d+ ;(.*?)^END SCANCHAINS", text, re.M | re.S).group(1), re.M) if "SCANCHAINS" in text else []
 
     def core(self):
         xs = [r[1] for r in self.rows]
@@ -306,8 +305,27 @@ def check_bfe(report, layout, sizes, args):
     check_order(report, "floorplan_bfe_north_order", layout, north, "bfe: north pins in ingress port order")
     check_order(report, "floorplan_bfe_south_order", layout, south, "bfe: south pins in egress port order")
 
-    # Scan chains
-    report.check("floorplan_bfe_scan_chains", len(layout.scan_chains) == 16, "bfe: 16 scan chains in the layout", f"{len(layout.scan_chains)} found")
+
+
+def read_chains(path):
+    # chain lines of the stitching report: "chain N in PORT out PORT length L ..."
+    chains = {}
+    for line in open(path):
+        found = re.match(r"chain\s+(\d+)\s.*\blength\s+(\d+)", line)
+        if found:
+            chains[int(found.group(1))] = int(found.group(2))
+    return chains
+
+
+def check_chains(report, level, path, count, spread_pct=5.0):
+    chains = read_chains(path) if path else {}
+    report.check(f"floorplan_{level}_scan_chains", sorted(chains) == list(range(count)),
+                 f"{level}: {count} scan chains stitched", f"{len(chains)} found")
+    if chains:
+        longest, shortest = max(chains.values()), min(chains.values())
+        spread = 100.0 * (longest - shortest) / longest if longest else 100.0
+        report.check(f"floorplan_{level}_chain_lengths", spread <= spread_pct,
+                     f"{level}: chain lengths {shortest} to {longest}, spread {spread:.2f}% against {spread_pct:.0f}%")
 
 
 def check_settings(report, level, top_layer, files):
@@ -324,6 +342,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF files for sizes (glob)")
     parser.add_argument("--plane-flow", nargs="*", default=[], help="flow scripts of the tile")
     parser.add_argument("--bfe-flow", nargs="*", default=[], help="flow scripts of the top")
+    parser.add_argument("--plane-chains", help="scan chain report of the tile")
+    parser.add_argument("--bfe-chains", help="scan chain report of the top")
     parser.add_argument("--utilization", type=float, default=68.0)
     parser.add_argument("--utilization-tolerance", type=float, default=3.0)
     parser.add_argument("--channel", type=float, default=12.0)
@@ -339,9 +359,11 @@ def main():
     if args.plane:
         check_plane(report, Def(args.plane), sizes, args)
         check_settings(report, "plane", "M6", args.plane_flow)
+        check_chains(report, "plane", args.plane_chains, 2)
     if args.bfe:
         check_bfe(report, Def(args.bfe), sizes, args)
         check_settings(report, "bfe", "M7", args.bfe_flow)
+        check_chains(report, "bfe", args.bfe_chains, 16)
     print(f"floorplan check: {report.failures} failed")
     sys.exit(1 if report.failures else 0)
 

@@ -36,13 +36,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement"
 
-# Scan ports outside shift: the chains' ends take the ingress and egress budgets
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func", "capture"]
-input_ns = [0.0, 0.305]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func", "capture"]
-output_ns = [0.0, 0.270]

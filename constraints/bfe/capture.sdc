@@ -32,11 +32,11 @@ set_output_delay {*}$core_side -min 0 $grant_ports
 set_output_delay {*}$core_side -max 270 $egress_ports
 set_output_delay {*}$core_side -min 0 $egress_ports
 
-# Scan ports
-set_input_delay {*}$core_side -max 305 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_side -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_side -max 270 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_side -min 0 [get_ports {scan_out[*]}]
+# Scan ports outside shift
+# The chip holds scan_in low outside shift, and the chains carry data only while a scan enable is high.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+# scan_out is strobed by the tester only in shift; outside it the chain's last flop drives nothing that is observed.
+set_false_path -to [get_ports {scan_out[*]}]
 
 # Register port, 40% of the clock that now runs the cfg side
 set_input_delay {*}$core_side -max 271.2 $cfg_in_ports

@@ -33,6 +33,17 @@ foreach inst [$block getInsts] {
 # Global placement
 global_placement -timing_driven -density 0.72
 
+# Scan chains
+# Chain c runs through chain c mod 2 of tile c/2 and then through a segment
+# of the top's own flops beside that tile, which all shift on group 0.
+set scan_chains {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend scan_chains [dict create in "scan_in\[$chain\]" out "scan_out\[$chain\]" enable scan_en0 \
+    tile u_plane[expr {$chain / 2}] tile_chain [expr {$chain % 2}]]
+}
+set tile_chains $::env(PLANE_RESULTS)/scan_chains.txt
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
 # Tie cells
 # A single tie cell drove the wmask pins of all 32 SRAMs, a net of 2,048
 # pins across the die. Each pin gets a tie cell of its own beside it.

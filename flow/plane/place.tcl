@@ -10,6 +10,14 @@ set_routing_layers -signal M2-M6
 
 # Global placement
 global_placement -timing_driven -density 0.72
+
+# Scan chains
+set scan_chains {}
+foreach port {0 1} {
+  lappend scan_chains [dict create in "scan_in\[$port\]" out "scan_out\[$port\]" enable scan_en]
+}
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
 estimate_parasitics -placement
 report_stage 4_1_global
 
