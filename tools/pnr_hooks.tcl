@@ -25,3 +25,26 @@ proc set_net_layers {nets layers} {
 proc check_routes {report} {
   return [check_routability -report_file $report]
 }
+
+# Clock tree from the given buffers, with all its skew bounded. Without the
+# bound the tree builder spends skew on timing.
+proc build_clock_tree {buffers max_skew} {
+  clock_tree_synthesis -buf_list $buffers -max_skew $max_skew
+}
+
+# Extracted parasitics handed straight to the timer, every net priced exactly
+proc extract_for_timing {rules} {
+  extract_parasitics -for_timing -exact -ext_model_file $rules
+}
+
+# Setup and hold repair on the detailed routes. Each round is extracted,
+# repaired and routed again, and a round that loses is taken back.
+proc repair_routed {hold_margin rules} {
+  repair_routed_timing -hold_margin $hold_margin -extract_args [list -exact -ext_model_file $rules]
+}
+
+# The design with the layouts of its cells as one GDS, streamed by the
+# layer list of the KLayout technology file
+proc write_layout_gds {file tech cells} {
+  write_gds -tech $tech -cells $cells $file
+}
