@@ -229,7 +229,7 @@ doc-pictures: pictures
 
 .PHONY: flow
 
-flow: synth-plane floorplan-plane place-plane views-plane synth-bfe floorplan-bfe place-bfe pictures
+flow: synth-plane floorplan-plane place-plane cts-plane route-plane final-plane synth-bfe floorplan-bfe place-bfe pictures
 
 # Landing checks, which use the folders above
 include mk/ci.mk

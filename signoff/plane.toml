@@ -2,7 +2,7 @@ include = "signoff/plane.limits.toml"
 design = "designs/plane.json"
 
 [files]
-synth = "build/plane/synth.v"
+synth = "build/plane/1_synth.v"
 def = "build/plane/final.def"
 gds = "build/plane/final.gds"
 
@@ -58,3 +58,8 @@ output_pct = [0.0, 40.0]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile's clock gates take its group's scan enable as test enable, so test_mode has no load inside the tile; the port stays so that every tile has the ports of the plan"
