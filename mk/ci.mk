@@ -27,6 +27,10 @@ ci-selftest:
 	! $(PYTHON) scripts/check_flow.py --level plane tests/cases/flow_bad.log > $(CI_DIR)/selftest_flow.log
 	grep -q '^FAIL flow_plane_setup' $(CI_DIR)/selftest_flow.log
 	grep -q '^FAIL slvt_plane' $(CI_DIR)/selftest_flow.log
+	! $(PYTHON) scripts/check_flow.py --level plane tests/cases/flow_bad.log \
+	  --routed plane tests/cases/flow_bad.log tests/cases/route_drc_bad.rpt > $(CI_DIR)/selftest_route.log
+	grep -q '^FAIL flow_plane_route_hold' $(CI_DIR)/selftest_route.log
+	grep -q '^FAIL flow_plane_route_drc' $(CI_DIR)/selftest_route.log
 
 ci-function:
 	@mkdir -p $(CI_DIR)
@@ -46,4 +50,5 @@ ci-own:
 	  --bfe-chains $(BFE)/scan_chains.txt \
 	  $(foreach lef,$(KIT_LEFS) $(PLANE)/plane.lef,--lef $(lef))
 	$(PYTHON) scripts/check_flow.py --pending signoff/pending \
-	  --level plane $(PLANE)/4_place.log --level bfe $(BFE)/4_place.log
+	  --level plane $(PLANE)/4_place.log --level bfe $(BFE)/4_place.log \
+	  --routed plane $(PLANE)/6_route.log $(PLANE)/6_route_drc.rpt

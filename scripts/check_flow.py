@@ -26,6 +26,7 @@ def summary(path):
         "wns_ps": r"^worst setup slack\s+(-?[\d.]+) ps",
         "tns_ps": r"^total negative slack\s+(-?[\d.]+) ps",
         "utilization_pct": r"^utilization\s+([\d.]+)%",
+        "hold_ps": r"^worst hold slack\s+(-?[\d.]+) ps",
     }
     for name, pattern in patterns.items():
         found = re.findall(pattern, text, re.M)
@@ -38,6 +39,8 @@ def summary(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", nargs=2, action="append", metavar=("NAME", "LOG"), required=True)
+    parser.add_argument("--routed", nargs=3, action="append", default=[], metavar=("NAME", "LOG", "DRC"),
+                        help="a routed level: its routing log and the router's DRC report (empty when clean)")
     parser.add_argument("--pending")
     args = parser.parse_args()
     pending = read_pending(args.pending)
@@ -60,6 +63,20 @@ def main():
         if "slvt_pct" in figures:
             check(f"slvt_{level}", figures["slvt_pct"] <= SLVT_MAX_PCT,
                   f"{level}: SLVT {figures['slvt_pct']:.1f}% of cells against at most {SLVT_MAX_PCT:.0f}%")
+    for level, log, drc in args.routed:
+        figures, errors = summary(log)
+        check(f"flow_{level}_route_report", "wns_ps" in figures and "hold_ps" in figures,
+              f"{level}: routed setup and hold read from {log}")
+        check(f"flow_{level}_route_errors", not errors, f"{level}: no tool errors in routing")
+        if "wns_ps" in figures:
+            check(f"flow_{level}_route_setup", figures["wns_ps"] >= 0.0, f"{level}: routed setup slack {figures['wns_ps']:.1f} ps")
+        if "hold_ps" in figures:
+            check(f"flow_{level}_route_hold", figures["hold_ps"] >= 0.0, f"{level}: routed hold slack {figures['hold_ps']:.1f} ps")
+        try:
+            markers = [line for line in open(drc) if line.strip()]
+            check(f"flow_{level}_route_drc", not markers, f"{level}: router DRC report, {len(markers)} lines")
+        except OSError:
+            check(f"flow_{level}_route_drc", False, f"{level}: router DRC report {drc} missing")
     print(f"flow check: {failures} failed")
     sys.exit(1 if failures else 0)
 
