@@ -143,8 +143,11 @@ spray_port (top, x8, parameter PORT)
     output         granted       // pulse: count a grant
 
 The ingress port registers are in spray_port. It keeps one request to admit
-outstanding at a time, and asks only when some enabled plane has an idle lane
-and an empty stage-1 buffer. After ``adm_ok`` it grants on a random eligible
+outstanding at a time. It asks as soon as an enabled plane has an idle lane,
+so that the answer overlaps the drain of that plane's stage-1 buffer, and
+after a refusal waits 1 to 4 random cycles before asking again, so that the
+eight ports don't fall into step on one destination. A stage-1 buffer counts
+as empty in the cycle its last credit arrives. After ``adm_ok`` it grants on a random eligible
 plane (LFSR seeded from PORT), stamps seq from its counter for that
 destination (10 bits, one per destination) and sends gnt_valid. No grant to
 the same port follows within three cycles. The header enters lane k only

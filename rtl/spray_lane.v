@@ -23,7 +23,7 @@ module spray_lane #(
   input  wire        grant_flip,
   input  wire        init_credit,
   output wire        idle,
-  output reg         buffer_empty,
+  output wire        buffer_empty,
   output reg  [19:0] lane_out,
   output reg         credit_out
 );
@@ -93,6 +93,14 @@ module spray_lane #(
   wire [COUNT_W-1:0] credits_next = plane_credits - {{(COUNT_W-1){1'b0}}, send}
                                                   + {{(COUNT_W-1){1'b0}}, credit_in};
 
+  // The buffer counts as empty already in the cycle that its last credit
+  // arrives, which saves the lane a cycle on every cell. Both compares are
+  // registered, so the credit pulse passes a single gate.
+  reg drained;
+  reg one_left;
+
+  assign buffer_empty = drained || (one_left && credit_in);
+
   // Lane state and output registers
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -100,7 +108,8 @@ module spray_lane #(
       header_sent   <= 1'b0;
       beat          <= 5'd0;
       plane_credits <= FULL;
-      buffer_empty  <= 1'b1;
+      drained       <= 1'b1;
+      one_left      <= 1'b0;
       lane_out      <= 20'd0;
       credit_out    <= 1'b0;
     end else begin
@@ -121,7 +130,8 @@ module spray_lane #(
       end
 
       plane_credits <= credits_next;
-      buffer_empty  <= (credits_next == FULL);
+      drained       <= (credits_next == FULL);
+      one_left      <= (credits_next == FULL - 1);
 
       lane_out   <= send ? {parity, header_sent && last_beat, !header_sent, 1'b1, beat_data[15:0]} : 20'd0;
       credit_out <= pop || init_credit;
@@ -133,6 +143,7 @@ module spray_lane #(
   credit_limit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) plane_credits <= FULL);
   credit_return : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(credit_in && !send && plane_credits == FULL));
   header_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !busy || header_parity == ^header);
+  empty_early : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !busy |-> buffer_empty == (credits_next == FULL));
   credit_overlap : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && init_credit));
 
 endmodule

@@ -3,10 +3,10 @@
 // Sprayer of one ingress port.
 // We ask admit for one end-to-end credit at a time, for a destination that
 // the port requests, chosen round robin, and only while some enabled plane has
-// an idle lane and an empty stage-1 buffer. Once the credit is ours the cell
-// is granted on a random eligible plane and stamped with the next sequence
-// number of its destination. The eight lanes then carry the cells' beats
-// toward the planes.
+// an idle lane. Once the credit is ours and one of those lanes has an empty
+// stage-1 buffer, the cell is granted on a random eligible plane and stamped
+// with the next sequence number of its destination. The eight lanes then
+// carry the cells' beats toward the planes.
 module spray_port #(
   parameter PORT = 0
 ) (
@@ -113,6 +113,7 @@ module spray_port #(
   reg [1:0] quiet;
   reg [2:0] drop_hold;
   reg [2:0] parity_hold;
+  reg [1:0] backoff;
   reg [9:0] seq [0:7];
 
   reg       gnt_valid_q;
@@ -137,7 +138,6 @@ module spray_port #(
   // Eligible planes
   wire [7:0] eligible     = plane_en_q & lane_idle & lane_empty;
   wire       any_eligible = |eligible;
-  wire       two_eligible = |(eligible & (eligible - 8'd1));
   wire [7:0] plane_pick;
   wire [2:0] plane_index;
 
@@ -184,8 +184,25 @@ module spray_port #(
 
   wire still_waiting = waiting && !adm_rsp_q;
   wire still_held    = credit_now && !grant_now;
-  wire plane_room    = grant_now ? two_eligible : any_eligible;
-  wire ask           = !still_waiting && !still_held && plane_room && (|dest_req);
+
+  // We ask as soon as a lane is idle, while its stage-1 buffer still drains,
+  // so that the answer from admit overlaps the drain. Waiting for the empty
+  // buffer first left the lane unused for the whole round trip, which the
+  // planes' small margin over the egress need can't afford.
+  wire [7:0] idle_lanes = plane_en_q & lane_idle;
+  wire       any_idle   = |idle_lanes;
+  wire       two_idle   = |(idle_lanes & (idle_lanes - 8'd1));
+
+  wire plane_room    = grant_now ? two_idle : any_idle;
+
+  // A refused request is asked again after one to four cycles, at random.
+  // Ports that asked for the same destination in one cycle otherwise move
+  // round robin in step and meet again at the next one, and once locked like
+  // that admission passes only one of them a cycle.
+  wire refused = waiting && adm_rsp_q && !adm_ok_q;
+
+  wire ask           = !still_waiting && !still_held && plane_room && (|dest_req)
+                    && !refused && (backoff == 2'd0);
 
   wire [9:0] cur_seq    = seq[cur_dest];
   wire       cur_parity = ^{cur_seq, SRC, cur_dest};
@@ -199,6 +216,7 @@ module spray_port #(
       quiet       <= 2'd0;
       drop_hold   <= 3'd0;
       parity_hold <= 3'd0;
+      backoff     <= 2'd0;
       gnt_valid_q <= 1'b0;
       gnt_plane_q <= 3'd0;
       gnt_dest_q  <= 3'd0;
@@ -235,6 +253,12 @@ module spray_port #(
         drop_hold <= INJ_HOLD;
       end else if (drop_hold != 3'd0) begin
         drop_hold <= drop_hold - 3'd1;
+      end
+
+      if (refused) begin
+        backoff <= random[1:0];
+      end else if (backoff != 2'd0) begin
+        backoff <= backoff - 2'd1;
       end
 
       if (flip_now) begin
