@@ -1,0 +1,16 @@
+name,figure,value
+plane,bench_plane_latency_cycles,8
+plane,bench_plane_out_min_permille,541
+plane,bench_plane_out_min_permille_grant,534
+plane,cell_area_um2,4951.34
+plane,core_area_um2,6916.99
+plane,die_area_um2,7281.14
+plane,excepted_endpoints,0
+plane,exceptions,5
+plane,hold_slack_ns,0.005866
+plane,period_ns,0.6779
+plane,power_mw,7.53904
+plane,setup_slack_ns,0.02565
+plane,synth_cells,20410
+plane,timed_endpoints,68125
+plane,wire_length_um,109167
