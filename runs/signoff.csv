@@ -9,7 +9,7 @@ plane,excepted_endpoints,0
 plane,exceptions,5
 plane,hold_slack_ns,0.005866
 plane,period_ns,0.6779
-plane,power_mw,7.53904
+plane,power_mw,11.3346
 plane,setup_slack_ns,0.02565
 plane,synth_cells,20410
 plane,timed_endpoints,68125

@@ -36,3 +36,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement"
 
+
+# Chain ends outside shift take the egress budget; the constraints then cut them, since only shift observes them
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "capture"]
+output_ns = [0.0, 0.270]

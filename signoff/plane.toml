@@ -63,3 +63,7 @@ load_ff = 4.0
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile's clock gates take its group's scan enable as test enable, so test_mode has no load inside the tile; the port stays so that every tile has the ports of the plan"
+
+# Power and IR at full load: every input saturated with uniform destinations
+[power]
+workload = "test=saturation,sender=ideal,seed=41,plane_id=2"

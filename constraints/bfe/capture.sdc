@@ -35,6 +35,8 @@ set_output_delay {*}$core_side -min 0 $egress_ports
 # Scan ports outside shift
 # The chip holds scan_in low outside shift, and the chains carry data only while a scan enable is high.
 set_case_analysis 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_side -max 270 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_side -min 0 [get_ports {scan_out[*]}]
 # scan_out is strobed by the tester only in shift; outside it the chain's last flop drives nothing that is observed.
 set_false_path -to [get_ports {scan_out[*]}]
 
