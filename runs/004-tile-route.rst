@@ -85,5 +85,31 @@ Flow figures of the delivered tile (run 4):
      - 71.6%
 
 Hold buffers are 806 cells, 1.36% of the cell area, against the 7% target.
-Not run here: the tile's sign-off after the grid fix, which is the next
-record.
+
+Sign-off after the grid fix, with the tile's power taken from the saturated
+workload (every input loaded): SIGNOFF PASS, 26 checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, SS (func, shift, capture)
+     - +25.7 ps
+   * - hold slack, FF (func, shift, capture)
+     - +5.9 ps
+   * - clock latency at SS, skew, clock slew at TT
+     - 174 ps, 12.5 ps, 35.6 ps
+   * - power at full load (TT)
+     - 11.33 mW
+   * - static IR drop
+     - 0.437% (2.98 mV at the run's power) against 0.5%
+   * - DRC, router violations
+     - 0 beyond the kit's stock markers, 0
+   * - placed cells, utilization
+     - 22,745, 72.0%
+
+The routed utilization is 72.0% against the plan's 68%. The outline was
+sized at 68% from the scan netlist, and port buffers, repair, the clock tree
+and hold buffers added 4 points. A larger outline is the fix; it moves the
+top's floorplan, so it was left for the next pass.

@@ -79,3 +79,23 @@ Area is standard-cell area without the SRAMs and tiles.
      - n/a
      - 26,835
      - 003-top-placement
+   * - tile clock tree, route, GDS (run 4 of the record)
+     - plane
+     - routed, signed off after the grid fix
+     - +25.7 (sign-off)
+     - 0
+     - +5.9 (sign-off, FF)
+     - 0
+     - 0
+     - 4,951
+     - 004-tile-route
+   * - stitched chains, early admission requests (CI run)
+     - bfe
+     - placement
+     - +13.3
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 003-top-placement
