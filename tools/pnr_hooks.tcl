@@ -26,10 +26,15 @@ proc check_routes {report} {
   return [check_routability -report_file $report]
 }
 
-# Clock tree from the given buffers, with all its skew bounded. Without the
-# bound the tree builder spends skew on timing.
-proc build_clock_tree {buffers max_skew} {
-  clock_tree_synthesis -buf_list $buffers -max_skew $max_skew
+# Clock tree from the given buffers, with all its skew bounded and, if
+# given, the longest hop between its cells (um). Without the bound the tree
+# builder spends skew on timing.
+proc build_clock_tree {buffers max_skew {distance ""}} {
+  if {$distance eq ""} {
+    clock_tree_synthesis -buf_list $buffers -max_skew $max_skew
+  } else {
+    clock_tree_synthesis -buf_list $buffers -max_skew $max_skew -distance_between_buffers $distance
+  }
 }
 
 # Extracted parasitics handed straight to the timer, every net priced exactly
@@ -44,7 +49,12 @@ proc repair_routed {hold_margin rules} {
 }
 
 # The design with the layouts of its cells as one GDS, streamed by the
-# layer list of the KLayout technology file
-proc write_layout_gds {file tech cells} {
-  write_gds -tech $tech -cells $cells $file
+# layer list of the KLayout technology file. Masters that match the
+# pattern may have no layout, as an SRAM given by its abstract alone.
+proc write_layout_gds {file tech cells {allow_empty ""}} {
+  if {$allow_empty eq ""} {
+    write_gds -tech $tech -cells $cells $file
+  } else {
+    write_gds -tech $tech -cells $cells -allow_empty $allow_empty $file
+  }
 }

@@ -24,3 +24,12 @@ PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > 
 # Pictures are drawn by the viewer from a DEF. $(1) script, $(2) log
 VIEW_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -threads $(THREADS) -exit \
   -log $(2) $(1) > /dev/null 2>&1 || { tail -n 30 $(2); exit 1; }
+
+# Simulator commands, run inside the run folder. $(1) top module, $(2)
+# sources and options, $(3) seconds allowed. The event-driven run is four
+# state, the compiled one two state.
+SIMS_EVENT = timeout $(3) $(SIM) sim --top $(1) --timescale 1ns/1ps \
+  --threads $(SIMS_THREADS) --build-threads $(SIMS_THREADS) $(2) > run.log 2>&1
+SIMS_COMPILED = timeout $(3) $(SIM) verilate --binary --timing --timescale 1ns/1ps \
+  -Wno-fatal -Wno-lint -Wno-style -j $(SIMS_THREADS) --top-module $(1) -Mdir obj -o sim $(2) \
+  > build.log 2>&1 || { code=$$?; tail -n 20 build.log > run.log; exit $$code; }; timeout $(3) obj/sim > run.log 2>&1
