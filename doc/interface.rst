@@ -448,8 +448,8 @@ Resets
 Both resets are asynchronous and active low. Each is synchronized into its
 own domain by two flops. core_rst_n reaches the core logic through a reset
 pipeline of equal depth to every unit and plane, so the logic enters and
-leaves reset 5 core cycles after the port changes, and gnt_ready and
-egr_ready follow 2 cycles later.
+leaves reset at the 5th core_clk edge after the port changes, and gnt_ready and
+egr_ready change at the 6th, when the units' registered outputs follow.
 
 .. list-table::
    :header-rows: 1
