@@ -118,7 +118,9 @@ outputs take no credit, because the reorder stage accepts every beat.
 
 BUF_DEPTH was planned at 12 and may lie from 6 to 16. It was chosen after
 the trial synthesis, for size, among the depths that pass the plane
-saturation runs, and the choice and its figures are recorded in the runs.
+saturation runs: depth 6 fails the run with the sprayer's grant rule, and 16
+comes nearest the planned tile size, so BUF_DEPTH is 16. The figures are
+recorded in the runs.
 The value is set once, in ``rtl/bfe_defs.vh``. A depth of 6 takes about a
 third off the tile.
 
@@ -219,22 +221,32 @@ cell", because a timeout between header and data would then strand the slot
 and its credit.
 
 Each header is compared with the expected number of its source. When
-(seq - expected) mod 1024 is from 0 to 31, the cell is stored. When it is 32
+(seq - expected) mod 1024 is from 0 to 63, the cell is stored. When it is 64
 or more the cell is late. It takes no slot, its beats are discarded, DROPPED
 counts it and its credit is returned.
 
 Reorder window
 ~~~~~~~~~~~~~~
 
-The window is 32 cells, the number of slots, and at most 32 cells of one
-source and destination are in flight because admission holds 32 credits per
-egress port. With 10-bit sequence numbers, a header is mistaken for a later
-one only if the expected number of its source has moved on by 993 or more
-while the cell was inside the core. A cell held back for long after a
-timeout could do that, so the ingress block must send every beat of a
-granted cell within 256 cycles of its grant. That rule bounds a cell's age in
-the core below 4,096 cycles, which *Interface of duitama-bfe* (section
-"Reorder window") relies on to rule out aliasing.
+At most 32 cells of one source and destination hold credits, because
+admission holds 32 credits per egress port. The window is still 64 numbers
+wide, because an injected drop returns its credit at once: while the timer
+waits on the gap, the cells behind it can run up to 32 numbers further
+ahead. The host keeps at most 32 injected drops of one flow waiting for
+their timeout, which makes 64 enough. The message model found this case.
+
+With 10-bit sequence numbers, a stale header is mistaken for a later one
+only if the expected number of its source has moved on by 960 or more while
+the cell was inside the core. The ingress block must send every beat of a
+granted cell within 256 cycles of its grant, which bounds a cell's age in
+the core below 4,096 cycles. In that time the expected number can advance
+at most 4,096 / 8 + 32 = 544 times by release (one cell leaves an egress
+port every 8 cycles at most, and 32 may be stored ahead), plus once for each
+injected drop (one cfg access each, at least 88 cycles, so at most 47) and
+once for each cell still in flight (at most 32): 623, well below 960. For
+example, the case that the review raised, a cell held back 6,000 cycles
+with TIMEOUT at 1,000, breaks the 256-cycle rule; within the rule the cell
+arrives while it is less than 623 behind and is dropped as late.
 
 Parity
 ~~~~~~
