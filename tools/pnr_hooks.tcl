@@ -58,3 +58,31 @@ proc write_layout_gds {file tech cells {allow_empty ""}} {
     write_gds -tech $tech -cells $cells -allow_empty $allow_empty $file
   }
 }
+
+# Global route with its congestion report. Returns the number of gcell
+# edges left over capacity, which the router passes on with a warning
+# (GRT-9014) where OpenROAD's would stop.
+proc route_globally {report} {
+  file delete -force $report
+  # The markers of an earlier route would be written to the report again
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  global_route -verbose -congestion_report_file $report
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set count [regexp -all {violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Nets that the congestion report names on the edges over capacity
+proc congested_nets {report} {
+  set channel [open $report]
+  set matches [regexp -all -inline {net:(\S+)} [read $channel]]
+  close $channel
+  return [lsort -unique [lmap {match name} $matches {set name}]]
+}
