@@ -197,6 +197,29 @@ place-bfe: pdn-bfe
 	  $(BFE)/4_place.odb $(BFE)/4_place.def $(BFE)/scan_chains.txt, \
 	  $(bfe_env) $(call PNR_RUN,$(FLOW_DIR)/bfe/place.tcl,$(BFE)/4_place.log))
 
+# Clock tree, balanced against the tiles' views, with setup and hold repaired
+BFE_VIEWS := $(SRAM_LIB) $(PLANE)/plane_slow.lib $(PLANE)/plane_fast.lib $(PLANE)/plane_typ.lib
+
+.PHONY: cts-bfe route-bfe
+
+cts-bfe: place-bfe
+	$(call stage,$(BFE)/5_cts.sha1, \
+	  $(BFE)/4_place.odb $(BFE_MACRO_LEFS) $(BFE_VIEWS) $(BFE_SDC_FILES) $(FLOW_DIR)/bfe/cts.tcl \
+	  $(LAYOUT_COMMON), \
+	  $(SLOW_LIBS) $(FAST_LIBS) $(TYP_LIBS) $(DONT_USE), \
+	  $(BFE)/5_cts.odb, \
+	  $(bfe_env) $(call PNR_RUN,$(FLOW_DIR)/bfe/cts.tcl,$(BFE)/5_cts.log))
+
+# Routing, fill, and the routed database, netlist and GDS, with the tiles'
+# layout merged in
+route-bfe: cts-bfe
+	$(call stage,$(BFE)/6_route.sha1, \
+	  $(BFE)/5_cts.odb $(BFE_MACRO_LEFS) $(BFE_VIEWS) $(PLANE)/final.gds $(BFE_SDC_FILES) \
+	  $(FLOW_DIR)/bfe/route.tcl $(LAYOUT_COMMON), \
+	  $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE) $(CELL_GDS), \
+	  $(BFE)/final.odb $(BFE)/final.def $(BFE)/final.v $(BFE)/final.gds, \
+	  $(bfe_env) $(call PNR_RUN,$(FLOW_DIR)/bfe/route.tcl,$(BFE)/6_route.log))
+
 # ---------------------------------------------------------------------------
 # Pictures of the placed layouts
 
@@ -233,3 +256,5 @@ flow: synth-plane floorplan-plane place-plane cts-plane route-plane final-plane 
 
 # Landing checks, which use the folders above
 include mk/ci.mk
+include mk/sims.mk
+include mk/signoff.mk

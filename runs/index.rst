@@ -99,3 +99,13 @@ Area is standard-cell area without the SRAMs and tiles.
      - n/a
      - n/a
      - 003-top-placement
+   * - first clock tree and routing, by hand
+     - bfe
+     - routed
+     - -109.7
+     - -15,316
+     - +5.4
+     - 0
+     - 48 (bump ports)
+     - 30,276
+     - 005-top-cts-route
