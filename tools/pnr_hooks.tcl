@@ -86,3 +86,18 @@ proc congested_nets {report} {
   close $channel
   return [lsort -unique [lmap {match name} $matches {set name}]]
 }
+
+# Slew, load and fanout repair that also buffers the nets of ports under
+# case analysis. The functional constraints hold scan_en0..3, scan_in and
+# test_mode constant, and without this their nets keep every load: at the
+# top, a scan input crossed the strip to a far tile unbuffered (3.2 ns slew
+# on global routes).
+proc repair_design_all_ports {} {
+  repair_design -case_ports
+}
+
+# Long late nets get a rule that keeps their neighbouring tracks free
+# during setup repair on global routes, where that gains time
+proc set_late_net_rule {} {
+  set_opt_config -wide_late_nets 1
+}
