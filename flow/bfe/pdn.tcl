@@ -34,10 +34,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.56 -pitch 10.8 -offset 2.0
+# The mesh runs to the die's edges, since the outer bump rows lie beyond
+# the last strap crossing that would otherwise end it.
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -starts_with POWER \
-  -offset [expr {$bump_y0 - $mesh_offset - $mesh_width / 2.0}]
+  -offset [expr {$bump_y0 - $mesh_offset - $mesh_width / 2.0}] -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -starts_with POWER \
-  -offset [expr {$bump_x0 - $mesh_offset - $mesh_width / 2.0}]
+  -offset [expr {$bump_x0 - $mesh_offset - $mesh_width / 2.0}] -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -60,6 +62,10 @@ add_pdn_connect -grid srams -layers {M5 M6}
 pdngen
 
 # Bumps, as supply pins on M9
+# Each pin is the piece of its net's nearest M9 strap under the bump, taken
+# from the grid as built. Pins that stood off their strap by half a width
+# were reported by the router as ports it could not reach.
+set m9 [[ord::get_db_tech] findLayer M9]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
@@ -70,9 +76,35 @@ foreach net_name {VDD VSS} {
     $bterm setSpecial
   }
   set terms($net_name) $bterm
+  set straps($net_name) {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps($net_name) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
 }
-set m9 [[ord::get_db_tech] findLayer M9]
+
+proc strap_under {straps x y} {
+  set best {}
+  set best_distance 1e30
+  foreach strap $straps {
+    lassign $strap x0 y0 x1 y1
+    if {$y < $y0 || $y > $y1} {
+      continue
+    }
+    set distance [expr {abs(($x0 + $x1) / 2.0 - $x)}]
+    if {$distance < $best_distance} {
+      set best $strap
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 set bumps 0
+set pin_half_height [expr {round(2.0 * $dbu)}]
 for {set row 0} {$bump_y0 + $row * $bump_pitch < $die_height} {incr row} {
   for {set column 0} {$bump_x0 + $column * $bump_pitch < $die_width} {incr column} {
     if {($row + $column) % 2 == 0} {
@@ -82,11 +114,16 @@ for {set row 0} {$bump_y0 + $row * $bump_pitch < $die_height} {incr row} {
       set net_name VSS
       set x [expr {$bump_x0 + $column * $bump_pitch + $mesh_offset}]
     }
-    set y [expr {$bump_y0 + $row * $bump_pitch}]
+    set y [expr {round(($bump_y0 + $row * $bump_pitch) * $dbu)}]
+    set strap [strap_under $straps($net_name) [expr {round($x * $dbu)}] $y]
+    if {$strap eq {}} {
+      puts "bump at [format %.3f $x], [expr {$y / double($dbu)}]: no $net_name strap under it"
+      exit 1
+    }
+    lassign $strap x0 y0 x1 y1
     set pin [odb::dbBPin_create $terms($net_name)]
-    odb::dbBox_create $pin $m9 [expr {round(($x - $mesh_width / 2.0) * $dbu)}] \
-      [expr {round(($y - 2.0) * $dbu)}] [expr {round(($x + $mesh_width / 2.0) * $dbu)}] \
-      [expr {round(($y + 2.0) * $dbu)}]
+    odb::dbBox_create $pin $m9 $x0 [expr {max($y0, $y - $pin_half_height)}] \
+      $x1 [expr {min($y1, $y + $pin_half_height)}]
     $pin setPlacementStatus FIRM
     incr bumps
   }
