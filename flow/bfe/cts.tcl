@@ -253,10 +253,12 @@ proc sram_input_slack {name side} {
 
 # Hang each SRAM on the tree
 # The two clock pins of an SRAM load a net as much as 100 registers, so
-# each SRAM gets a buffer of its own at its pins. The buffer starts three
-# levels above the leaf that clocks most of the SRAM's drivers, about one
-# buffer delay ahead of them. An SRAM that is less than 10 ps ahead of its
-# drivers at FF, or whose inputs miss the hold margin, moves a level up.
+# each SRAM gets a buffer of its own at its pins. The buffer starts two
+# levels above the leaf that clocks most of the SRAM's drivers, so that it
+# comes about one buffer delay ahead of them, and an SRAM that is less than
+# 10 ps ahead at FF moves a level up. Hold at its inputs is left to repair.
+# Hung three levels up, and higher where hold was short, the SRAMs came up
+# to 66 ps ahead at SS and their write inputs missed setup by that much.
 set sram_buffer_cell BUFx6f_ASAP7_75t_L
 set hold_margin 5.0
 set least_lead 10.0
@@ -274,7 +276,7 @@ foreach sram $srams {
   }
   set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
   foreach pin {rclk wclk} {
-    [$sram findITerm $pin] connect [net_above $leaf 3]
+    [$sram findITerm $pin] connect [net_above $leaf 2]
   }
   set pin_box [[$sram findITerm wclk] getBBox]
   set side [expr {[$sram getOrient] eq "R0" ? -1.5 : 1.5}]
@@ -282,19 +284,19 @@ foreach sram $srams {
   set index [llength $sram_hangs]
   set buffer [insert_buffer -buffer_cell $sram_buffer_cell -load_pins [list $name/rclk $name/wclk] \
     -location $location -buffer_name sram_clock_$index -net_name sram_clock_$index]
-  lappend sram_hangs [dict create name $name leaf $leaf levels 3 buffer [get_full_name $buffer] drivers $drivers]
+  lappend sram_hangs [dict create name $name leaf $leaf levels 2 buffer [get_full_name $buffer] drivers $drivers]
 }
 detailed_placement
 estimate_parasitics -placement
 
-# SRAMs short of lead or hold, a level up
+# SRAMs short of lead, a level up
 for {set round 0} {$round < 4} {incr round} {
   set moved 0
   set hangs {}
   foreach hang $sram_hangs {
     set name [dict get $hang name]
     set lead [expr {[mean_arrival [dict get $hang drivers] fast] - [clock_arrival [sta::find_pin $name/wclk] fast]}]
-    if {$lead < $least_lead || [sram_input_slack $name min] < $hold_margin} {
+    if {$lead < $least_lead} {
       set input [[$block findInst [dict get $hang buffer]] findITerm A]
       set levels [expr {[dict get $hang levels] + 1}]
       set net [net_above [dict get $hang leaf] $levels]
