@@ -1,6 +1,9 @@
 include = "signoff/bfe.limits.toml"
 design = "design.json"
 
+# The tester drives the four scan clocks from one source, 1 ns apart
+related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
+
 [files]
 synth = "build/bfe/1_synth.v"
 def = "build/bfe/final.def"
@@ -36,6 +39,39 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement"
 
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]",
+  "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+  "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register has a writable bit above bit 15 (the widest field is TIMEOUT's 15..0), and the interface page says that bits not listed ignore writes"
+
+
+# Register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.cfg_req_level", "u_cfg_bridge.core_ack_level", "u_cfg_bridge.rst_q", "u_cfg_rst_sync.sync_q2"]
+reason = "request and acknowledge levels of the four-phase handshake, and each side's reset state seen by the other, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.cfg_we_q", "u_cfg_bridge.cfg_addr_q", "u_cfg_bridge.cfg_wdata_q"]
+to = ["u_cfg_bridge.reg_we_q", "u_cfg_bridge.reg_addr_q", "u_cfg_bridge.reg_wdata_q"]
+reason = "access fields held from before the request level rises until after the acknowledge; the core loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.core_rdata_hold"]
+to = ["u_cfg_bridge.cfg_rdata_q"]
+reason = "read data held by the core from before the acknowledge level rises; the cfg side loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+to = ["u_core_rst_sync.sync_q1", "u_cfg_rst_sync.sync_q1"]
+modes = ["func"]
+reason = "asynchronous reset ports, each released through its domain's two-flop reset synchronizer; in test modes the constraints hold both high"
 
 # Chain ends outside shift take the egress budget; the constraints then cut them, since only shift observes them
 [[timing.port]]

@@ -13,6 +13,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Test mode on; the shift enables are timed as ports
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds scan_en0..3 high through every shift cycle, so each group mux selects its scan clock.
+# The case sits on the mux's own select pins, since the enable ports stay free for the scan flops.
+foreach group {0 1 2 3} {
+  set_case_analysis 1 [get_pins "u_clk_mux${group}.u_mux/A2"]
+  set_case_analysis 1 [get_pins "u_clk_mux${group}.u_sel_inv/A"]
+}
 # core_clk is stopped low while the tester shifts, so only the scan clocks pass the group muxes
 set_case_analysis 0 [get_ports core_clk]
 # The reset synchronizers are scan flops that the chains control, so the reset ports stay released
@@ -46,7 +52,9 @@ set_output_delay {*}$group0 -min 0 [get_ports {scan_out[*]}]
 
 # Functional paths from the top into tiles 2 to 7
 # In shift every scan flop takes its scan input, because the tester holds scan_en0..3 high, and no
-# chain runs from group 0 into a later group (chains go tile first, then top). The functional paths
-# that a group 0 edge launches into a later group's flops are therefore never captured in this mode.
-# Setup stays timed; only their hold check, which compares a 1 to 3 ns later capture edge, is dropped.
-set_false_path -hold -from [get_clocks scan_clk0] -to [get_clocks {scan_clk1 scan_clk2 scan_clk3}]
+# chain runs from group 0 into a later group (chains go tile first, then top). The lanes, credits and
+# tile resets that a group 0 edge launches into a later group's flops are therefore never captured in
+# this mode. Their setup would compare a capture edge only 1 to 3 ns later, across trees of different
+# depth, and their hold the edge before it. The paths from later groups into group 0, which include
+# every chain's step from tile to top segment, keep both checks.
+set_false_path -from [get_clocks scan_clk0] -to [get_clocks {scan_clk1 scan_clk2 scan_clk3}]
