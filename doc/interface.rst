@@ -155,7 +155,8 @@ Ports
 
 In functional operation test_mode and scan_en0..3 are 0, and scan_clk0..3
 may be left low. scan_out is 0 in the RTL, since the chains are stitched
-in the layout.
+in the layout. In the netlist it shows the last flop of each chain, so its
+value in functional operation is not specified.
 
 Cells and beats
 ---------------

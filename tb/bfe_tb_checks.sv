@@ -49,7 +49,6 @@ module bfe_tb_checks
     end
 
     if (armed) begin
-      if (scan_out != 0) fail($sformatf("scan_out 0x%04h in functional operation", scan_out));
       if (!gnt_ready && (gnt_valid != 0 || gnt_credit != 0))
         fail($sformatf("grant 0x%02h or lane credit 0x%016h while gnt_ready is low", gnt_valid, gnt_credit));
       if (!egr_ready && egr_valid != 0)
