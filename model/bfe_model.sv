@@ -94,6 +94,7 @@ package bfe_model_pkg;
     bit              granted     = 0;
     bit              parity_hit  = 0;
     bit              aged        = 0;
+    int              timeout_min = 0;
 
     function bit [63:0] word(int w);
       return {beat[4*w+3], beat[4*w+2], beat[4*w+1], beat[4*w]};
@@ -220,6 +221,7 @@ package bfe_model_pkg;
       c.seq         = seq_next[s][d];
       c.epoch       = epoch;
       c.fate        = held_late ? FATE_LATE : FATE_SEND;
+      c.timeout_min = timeout_now();
       seq_next[s][d] = (seq_next[s][d] + 1) % SEQ_MOD;
       total[C_GRANTED][s]++;
       grants_for[d]++;
@@ -258,6 +260,29 @@ package bfe_model_pkg;
 
     function bit inject_hits(bit [31:0] value, int port, int plane);
       return value[1:0] != 0 && value[6:4] == port && value[10:8] == plane;
+    endfunction
+
+    // TIMEOUT as the timers see it: 0 acts as 1, and a write in progress or
+    // abandoned may already be in force
+    function int timeout_cycles(bit [15:0] value);
+      return value == 0 ? 1 : int'(value);
+    endfunction
+
+    function int timeout_now();
+      int t = timeout_cycles(timeout);
+      if (write_open && write_addr == A_TIMEOUT && timeout_cycles(write_data[15:0]) < t)
+        t = timeout_cycles(write_data[15:0]);
+      if (other_valid.exists(A_TIMEOUT) && timeout_cycles(other_value[A_TIMEOUT][15:0]) < t)
+        t = timeout_cycles(other_value[A_TIMEOUT][15:0]);
+      return t;
+    endfunction
+
+    // A timer may start on any value that TIMEOUT takes while a cell is in flight
+    function void timeout_lowered(bit [15:0] value);
+      foreach (flow[s, d])
+        foreach (flow[s][d][i])
+          if (timeout_cycles(value) < flow[s][d][i].timeout_min)
+            flow[s][d][i].timeout_min = timeout_cycles(value);
     endfunction
 
     // The oldest cell that the reorder stage may still expect bounds the window
@@ -316,6 +341,15 @@ package bfe_model_pkg;
       if (at < 0) begin
         fail($sformatf("egress %0d: cell %0d (%0d->%0d seq %0d) is not in its flow", d, id, c.src, c.dest, c.seq));
       end else begin
+        // A missing cell is declared lost in the TIMEOUT-th cycle after a later cell
+        // of its flow is stored, and none of those is granted before its successor
+        for (int i = 0; i < at; i++) begin
+          bfe_cell ahead = flow[c.src][c.dest][i];
+          bfe_cell after = flow[c.src][c.dest][i + 1];
+          if (ahead.fate != FATE_SEND && cycle - after.grant_cycle < after.timeout_min)
+            fail($sformatf("egress %0d: seq %0d of source %0d left %0d cycles after seq %0d was granted, too soon for TIMEOUT %0d to declare seq %0d lost",
+                           d, c.seq, c.src, cycle - after.grant_cycle, after.seq, after.timeout_min, ahead.seq));
+        end
         wrong = 0;
         for (int i = at - 1; i >= 0; i--) begin
           bfe_cell ahead = flow[c.src][c.dest][i];
@@ -390,6 +424,7 @@ package bfe_model_pkg;
         inject_writing = (data[1:0] == 0) ? 0 : data & INJECT_MASK;
         inject_moving  = 1;
       end
+      if (addr == A_TIMEOUT) timeout_lowered(data[15:0]);
       if (counter_of(addr, c, i)) begin
         write_saved_min   = cleared_min[c][i];
         cleared_min[c][i] = total[c][i];
@@ -454,7 +489,10 @@ package bfe_model_pkg;
           plane_en_old    = data[7:0];
           plane_en_moving = 0;
         end
-        A_TIMEOUT: timeout = data[15:0];
+        A_TIMEOUT: begin
+          timeout = data[15:0];
+          timeout_lowered(data[15:0]);
+        end
         A_INJECT: begin
           inject        = data & INJECT_MASK;
           inject_moving = 0;

@@ -101,6 +101,17 @@
     return {21'h0, plane[2:0], 1'b0, port[2:0], 2'b0, parity, drop};
   endfunction
 
+  // Every port once, in random order
+  function automatic void shuffled_ports(output int order[PORTS]);
+    foreach (order[i]) order[i] = i;
+    for (int i = PORTS - 1; i > 0; i--) begin
+      int j = random.below(i + 1);
+      int t = order[i];
+      order[i] = order[j];
+      order[j] = t;
+    end
+  endfunction
+
   // Wait for a port to have no cell queued, so that an injection lands on a known cell
   task automatic wait_port_idle(int p, int limit = 2000);
     int n = 0;
@@ -212,43 +223,52 @@
     cycles(500);
   endtask
 
-  // 40 injected drops on one port, then the full workload
+  // An injected drop in every flow, then the full workload
   task automatic test_drops();
-    int        p = random.below(PORTS);
+    int        sources[PORTS];
     int        worst;
     int        made;
     int        n;
-    longint    share;
     longint    all;
     bit [31:0] data;
 
-    // Only this port sends, so no cell waits at a plane output and a short timeout is safe
-    cfg_write(A_TIMEOUT, 64);
+    // One port sends at a time, so no cell waits long at a plane output. TIMEOUT is
+    // well above a cell's transit, so an early expiry shows in the cells behind each gap.
+    cfg_write(A_TIMEOUT, 200);
 
-    for (int i = 0; i < 40; i++) begin
-      int k = i % PLANES;
-      int d = random.below(PORTS);
+    shuffled_ports(sources);
+    foreach (sources[i]) begin
+      int p = sources[i];
+      int dests[PORTS];
+      shuffled_ports(dests);
+      foreach (dests[j]) begin
+        int k = random.below(PLANES);
+        int d = dests[j];
+        wait_port_idle(p);
+        cfg_write(A_INJECT, inject_value(1, 0, p, k));
+        made = model.drops_made;
+        n = 0;
+        while (model.drops_made == made && n < 3000) begin
+          if (ingress.voq[p][d].size() < 2) ingress.push(p, d);
+          @(posedge core_clk);
+          n++;
+        end
+        if (model.drops_made == made) fail($sformatf("drop on port %0d plane %0d for dest %0d never made", p, k, d));
+        ingress.push(p, d);
+      end
       wait_port_idle(p);
-      cfg_write(A_INJECT, inject_value(1, 0, p, k));
-      made = model.drops_made;
+      cfg_check(A_INJECT);
       n = 0;
-      while (model.drops_made == made && n < 3000) begin
-        if (ingress.voq[p][d].size() < 2) ingress.push(p, d);
+      while (ingress.busy_lanes(p) > 0 && n < 1000) begin
         @(posedge core_clk);
         n++;
       end
-      if (model.drops_made == made) fail($sformatf("drop %0d on port %0d plane %0d never made", i, p, k));
-      ingress.push(p, d);
-      if (i % 20 == 19) begin
-        wait_port_idle(p);
-        cfg_check(A_INJECT);
-      end
+      check_later(A_GRANTED, p);
     end
 
     // Every credit back: lanes idle with four, and each port's BIST leaves waiting
     drain();
     check_later(A_LOST, 0, PORTS);
-    check_later(A_GRANTED, p);
     cfg_write(A_BIST_START, 32'hFF);
     n = 0;
     do begin
@@ -272,23 +292,27 @@
     if (worst < 990) fail($sformatf("after the drops the worst egress port carried %0d words per 1000 cycles", worst));
     all = 0;
     foreach (model.cells_from[q]) all += model.cells_from[q];
-    share = model.cells_from[p];
-    $display("port %0d sent %0d of %0d cells in the window", p, share, all);
-    if (share * PORTS * 10 < all * 9)
-      fail($sformatf("port %0d sent %0d of %0d cells after its drops, under 90%% of a fair share", p, share, all));
+    foreach (model.cells_from[q]) begin
+      $display("port %0d sent %0d of %0d cells in the window", q, model.cells_from[q], all);
+      if (model.cells_from[q] * PORTS * 10 < all * 9)
+        fail($sformatf("port %0d sent %0d of %0d cells after its drops, under 90%% of a fair share",
+                       q, model.cells_from[q], all));
+    end
   endtask
 
-  // Parity injections, late cells, and the timeout itself
+  // Parity injections on every port, late cells at every egress port, and the timeout itself
   task automatic test_errors();
     int        made;
     int        n;
+    int        order[PORTS];
     bit [31:0] data;
     int        timeouts[2] = '{300, 0};
 
     foreach (ingress.load[q]) ingress.load[q] = 20;
 
-    for (int i = 0; i < 6; i++) begin
-      int p = random.below(PORTS);
+    shuffled_ports(order);
+    foreach (order[i]) begin
+      int p = order[i];
       int k = random.below(PLANES);
       int d = random.below(PORTS);
       ingress.load[p] = 0;
@@ -313,9 +337,10 @@
     ingress.stop_traffic();
     drain();
     cfg_write(A_TIMEOUT, 40);
-    for (int i = 0; i < 3; i++) begin
+    shuffled_ports(order);
+    foreach (order[i]) begin
       int p = random.below(PORTS);
-      int d = random.below(PORTS);
+      int d = order[i];
       ingress.hold_next(p, d, 1, 0, 150);
       ingress.push(p, d, 2);
       check_later(A_LOST, d);
@@ -438,11 +463,16 @@
     cfg_check(A_INJECT);
   endtask
 
-  // BIST on two ports under saturated traffic
+  // BIST timing
+  localparam int BIST_OPERATIONS = 640;
+  localparam int BIST_OVERHEAD   = 80;
+  int bist_runs[PORTS] = '{default: 0};
+
+  // BIST on every port under saturated traffic, then again on one of them
   task automatic test_bist();
     int        d1 = random.below(PORTS);
     int        d2 = (d1 + 1 + random.below(PORTS - 1)) % PORTS;
-    bit [7:0]  ports = 8'((1 << d1) | (1 << d2));
+    bit [7:0]  ports = 8'hFF;
     int        stage[PORTS] = '{default: 0};
     longint    base[PORTS]  = '{default: 0};
     bit [31:0] data;
@@ -457,6 +487,9 @@
     // Port d1 keeps its egress credits back, so it must show waiting
     egress.hold[d1] = 1;
     cycles(50);
+    fork
+      bist_timing();
+    join_none
     cfg_write(A_BIST_START, ports);
     foreach (stage[d]) stage[d] = 0;
     cycles(200);
@@ -474,7 +507,8 @@
       end
       n++;
     end
-    if (stage[d1] != 3 || stage[d2] != 3) fail($sformatf("BIST on ports %0d and %0d not done", d1, d2));
+    foreach (stage[d])
+      if (stage[d] != 3) fail($sformatf("BIST on port %0d not done", d));
     cfg_read(A_BIST_FAIL, data);
     if (data != 0) fail($sformatf("BIST_FAIL 0x%08h", data));
     bist_reopened(ports);
@@ -496,6 +530,39 @@
     if (data != 0) fail($sformatf("BIST_FAIL 0x%08h", data));
     bist_reopened(8'(1 << d1));
     cycles(500);
+    foreach (bist_runs[d])
+      if (bist_runs[d] != (d == d1 ? 2 : 1))
+        fail($sformatf("port %0d: %0d BIST runs timed", d, bist_runs[d]));
+  endtask
+
+  // A port is tested from its last credit back until admission reopens: 640
+  // operations and the few cycles that the credit return and the reopening take.
+  // Seen from the ports, that is the last word before a grant that follows a
+  // long pause of the destination.
+  task automatic bist_timing();
+    longint granted[PORTS];
+    longint last_grant[PORTS];
+    foreach (granted[d]) begin
+      granted[d]    = model.grants_for[d];
+      last_grant[d] = core_cycle;
+    end
+    forever begin
+      @(posedge core_clk);
+      #0;
+      foreach (granted[d]) begin
+        if (model.grants_for[d] == granted[d]) continue;
+        granted[d] = model.grants_for[d];
+        if (core_cycle - last_grant[d] > BIST_OPERATIONS / 2) begin
+          longint took = core_cycle - model.delivered_at[d];
+          bist_runs[d]++;
+          $display("BIST on port %0d: %0d cycles from the last word out to the next grant", d, took);
+          if (took < BIST_OPERATIONS || took > BIST_OPERATIONS + BIST_OVERHEAD)
+            fail($sformatf("port %0d: %0d cycles from its last word to the grant after its BIST, not %0d to %0d",
+                           d, took, BIST_OPERATIONS, BIST_OPERATIONS + BIST_OVERHEAD));
+        end
+        last_grant[d] = core_cycle;
+      end
+    end
   endtask
 
   // One read of BIST_STATE: stage 1 waiting, 2 running, 3 done, never back. A cell
@@ -737,8 +804,10 @@
     random  = new(seed + 3);
     case (test_name)
       "workload", "bist", "core_reset", "cfg_reset", "both_reset": watchdog_cycles = 10000;
-      "single_flow", "errors":                                     watchdog_cycles = 12000;
+      "single_flow":                                               watchdog_cycles = 12000;
+      "errors":                                                    watchdog_cycles = 14000;
       "planes", "reset_sweep":                                     watchdog_cycles = 16000;
+      "drops":                                                     watchdog_cycles = 26000;
       default:                                                     watchdog_cycles = 20000;
     endcase
 
