@@ -46,7 +46,13 @@ read_rtl {*}$rtl_options {*}[setting SYNTH_SOURCES]
 # The constraints source sdc.tcl from outside their own folder
 read_sdc -read_dir [setting SYNTH_SDC_DIR] [setting SYNTH_SDC]
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is
+set stages [setting SYNTH_STAGES]
+if {$stages ne ""} {
+  synthesize -stages $stages
+} else {
+  synthesize
+}
 
 # Results
 report_results

@@ -33,3 +33,6 @@ SIMS_EVENT = timeout $(3) $(SIM) sim --top $(1) --timescale 1ns/1ps \
 SIMS_COMPILED = timeout $(3) $(SIM) verilate --binary --timing --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -j $(SIMS_THREADS) --top-module $(1) -Mdir obj -o sim $(2) \
   > build.log 2>&1 || { code=$$?; tail -n 20 build.log > run.log; exit $$code; }; timeout $(3) obj/sim > run.log 2>&1
+
+# Equivalence checks
+include tools/eqcheck.mk
