@@ -1,0 +1,132 @@
+# Own timing of the routed layouts: the parasitics of each level, flat timing
+# of the top with its tiles as netlists in every mode, and the skew within
+# each shift group. Misses listed in signoff/pending don't fail.
+
+PYTHON ?= /usr/bin/python3
+TIMING_SCRIPTS := scripts/timing
+TIMING_DIR = $(BUILD)/own
+TIMING_MODES := func shift capture
+TIMING_CORNERS := slow fast
+TIMING_PENDING ?= signoff/pending
+RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Timing sessions run beside a layout run, at two threads each. The flat
+# top takes about 2.5 GB a session.
+TIMING_THREADS ?= 2
+
+FLAT_SESSIONS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(mode)_$(corner)))
+FLAT_RUNS := $(addprefix flat-timing-,$(FLAT_SESSIONS))
+SKEW_RUNS := $(addprefix shift-skew-,$(TIMING_CORNERS))
+
+.PHONY: spef-plane spef-bfe flat-timing shift-skew timing-selftest $(FLAT_RUNS) $(SKEW_RUNS)
+
+spef-plane spef-bfe flat-timing shift-skew timing-selftest $(FLAT_RUNS) $(SKEW_RUNS): private THREADS = $(TIMING_THREADS)
+
+# Parasitics
+spef-plane: route-plane
+	$(call stage,$(PLANE)/spef.sha1, \
+	  $(PLANE)/final.odb $(TECH_LEF) $(CELL_LEFS) $(RC_RULES) $(TIMING_SCRIPTS)/spef.tcl, \
+	  $(TIMING_CORNERS), \
+	  $(PLANE)/final_slow.spef $(PLANE)/final_fast.spef, \
+	  SPEF_DB=$(PLANE)/final.odb SPEF_MACRO_LEFS= SPEF_PREFIX=$(PLANE)/final \
+	  $(call PNR_RUN,$(TIMING_SCRIPTS)/spef.tcl,$(PLANE)/spef.log))
+
+spef-bfe: eco-bfe
+	$(call stage,$(BFE)/spef.sha1, \
+	  $(BFE)/final.odb $(TECH_LEF) $(CELL_LEFS) $(BFE_MACRO_LEFS) $(RC_RULES) $(TIMING_SCRIPTS)/spef.tcl, \
+	  $(TIMING_CORNERS), \
+	  $(BFE)/final_slow.spef $(BFE)/final_fast.spef, \
+	  SPEF_DB=$(BFE)/final.odb SPEF_MACRO_LEFS="$(BFE_MACRO_LEFS)" SPEF_PREFIX=$(BFE)/final \
+	  $(call PNR_RUN,$(TIMING_SCRIPTS)/spef.tcl,$(BFE)/spef.log))
+
+# Sessions on the flat top. Each takes the netlists of both levels and the
+# SPEF of its corner. A report is deleted before its session runs, so that a
+# session that fails leaves none behind.
+# $(1) corner
+flat_inputs = $(BFE)/final.v $(PLANE)/final.v $(BFE)/final_$(1).spef $(PLANE)/final_$(1).spef \
+  $(SRAM_LIB) $(TIMING_SCRIPTS)/read_flat.tcl /opt/signoff/sdc.tcl
+flat_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
+# $(1) corner, $(2) constraints, $(3) report
+flat_env = TIMING_CORNER=$(1) SDC_FILE=$(2) TIMING_REPORT=$(3) \
+  TOP_NETLIST=$(BFE)/final.v TILE_NETLIST=$(PLANE)/final.v \
+  TOP_SPEF=$(BFE)/final_$(1).spef TILE_SPEF=$(PLANE)/final_$(1).spef
+
+$(FLAT_RUNS): flat-timing-%:
+	$(call stage,$(TIMING_DIR)/flat_timing_$*.sha1, \
+	  $(call flat_inputs,$(lastword $(subst _, ,$*))) constraints/bfe/$(firstword $(subst _, ,$*)).sdc \
+	  constraints/bfe/common.sdc $(TIMING_SCRIPTS)/flat_timing.tcl, \
+	  $(call flat_libs,$(lastword $(subst _, ,$*))), \
+	  $(TIMING_DIR)/flat_timing_$*.rpt, \
+	  rm -f $(TIMING_DIR)/flat_timing_$*.rpt; \
+	  TIMING_MODE=$(firstword $(subst _, ,$*)) \
+	  $(call flat_env,$(lastword $(subst _, ,$*)),constraints/bfe/$(firstword $(subst _, ,$*)).sdc,$(TIMING_DIR)/flat_timing_$*.rpt) \
+	  $(call PNR_RUN,$(TIMING_SCRIPTS)/flat_timing.tcl,$(TIMING_DIR)/flat_timing_$*.log))
+
+$(SKEW_RUNS): shift-skew-%:
+	$(call stage,$(TIMING_DIR)/shift_skew_$*.sha1, \
+	  $(call flat_inputs,$*) constraints/bfe/shift.sdc constraints/bfe/common.sdc \
+	  $(TIMING_SCRIPTS)/shift_skew.tcl, \
+	  $(call flat_libs,$*), \
+	  $(TIMING_DIR)/shift_skew_$*.rpt, \
+	  rm -f $(TIMING_DIR)/shift_skew_$*.rpt; \
+	  $(call flat_env,$*,constraints/bfe/shift.sdc,$(TIMING_DIR)/shift_skew_$*.rpt) \
+	  $(call PNR_RUN,$(TIMING_SCRIPTS)/shift_skew.tcl,$(TIMING_DIR)/shift_skew_$*.log))
+
+# Every session runs, one at a time, and the summary judges them all
+flat-timing: spef-plane spef-bfe
+	@mkdir -p $(TIMING_DIR)
+	@status=0; \
+	for run in $(FLAT_RUNS); do \
+	  $(MAKE) --no-print-directory $$run || status=1; \
+	done; \
+	$(PYTHON) $(TIMING_SCRIPTS)/check_timing.py --pending $(TIMING_PENDING) \
+	  --summary $(TIMING_DIR)/flat_timing_summary.txt \
+	  $(foreach session,$(FLAT_SESSIONS),--flat $(subst _, ,$(session)) $(TIMING_DIR)/flat_timing_$(session).rpt) \
+	  || status=1; \
+	exit $$status
+
+shift-skew: spef-plane spef-bfe
+	@mkdir -p $(TIMING_DIR)
+	@status=0; \
+	for run in $(SKEW_RUNS); do \
+	  $(MAKE) --no-print-directory $$run || status=1; \
+	done; \
+	$(PYTHON) $(TIMING_SCRIPTS)/check_timing.py --pending $(TIMING_PENDING) \
+	  --summary $(TIMING_DIR)/shift_skew_summary.txt \
+	  $(foreach corner,$(TIMING_CORNERS),--skew $(corner) $(TIMING_DIR)/shift_skew_$(corner).rpt) \
+	  || status=1; \
+	exit $$status
+
+# Both checks must fail on a small design whose tiles clock their flop
+# behind a detour of eight buffers: setup and hold at a period too short to
+# meet, and group 0 spread across the detour. The self-test's pending file
+# turns two of the misses into open ones.
+SELFTEST_CASE := tests/cases/timing_tiny
+SELFTEST_DIR = $(TIMING_DIR)/selftest
+selftest_env = TOP_NETLIST=$(SELFTEST_CASE)/bfe.v TILE_NETLIST=$(SELFTEST_CASE)/plane.v \
+  TOP_SPEF=$(SELFTEST_CASE)/bfe.spef TILE_SPEF=$(SELFTEST_CASE)/plane.spef
+
+timing-selftest:
+	@mkdir -p $(SELFTEST_DIR)
+	rm -f $(SELFTEST_DIR)/*.rpt
+	TIMING_MODE=func TIMING_CORNER=slow SDC_FILE=$(SELFTEST_CASE)/tight.sdc \
+	  TIMING_REPORT=$(SELFTEST_DIR)/flat_timing_func_slow.rpt $(selftest_env) \
+	  $(call PNR_RUN,$(TIMING_SCRIPTS)/flat_timing.tcl,$(SELFTEST_DIR)/flat_timing_func_slow.log)
+	! $(PYTHON) $(TIMING_SCRIPTS)/check_timing.py --pending $(SELFTEST_CASE)/pending \
+	  --flat func slow $(SELFTEST_DIR)/flat_timing_func_slow.rpt \
+	  --flat capture slow $(SELFTEST_DIR)/flat_timing_capture_slow.rpt > $(SELFTEST_DIR)/flat_timing.log
+	grep -q '^FAIL flat_timing_bfe_func_slow_setup' $(SELFTEST_DIR)/flat_timing.log
+	grep -q '^OPEN flat_timing_bfe_func_slow_hold' $(SELFTEST_DIR)/flat_timing.log
+	grep -q '^PASS flat_timing_bfe_func_slow_report' $(SELFTEST_DIR)/flat_timing.log
+	grep -q '^FAIL flat_timing_bfe_capture_slow_report' $(SELFTEST_DIR)/flat_timing.log
+	for corner in $(TIMING_CORNERS); do \
+	  TIMING_CORNER=$$corner SDC_FILE=$(SELFTEST_CASE)/shift.sdc \
+	  TIMING_REPORT=$(SELFTEST_DIR)/shift_skew_$$corner.rpt $(selftest_env) \
+	  $(call PNR_RUN,$(TIMING_SCRIPTS)/shift_skew.tcl,$(SELFTEST_DIR)/shift_skew_$$corner.log); \
+	done
+	! $(PYTHON) $(TIMING_SCRIPTS)/check_timing.py --pending $(SELFTEST_CASE)/pending \
+	  $(foreach corner,$(TIMING_CORNERS),--skew $(corner) $(SELFTEST_DIR)/shift_skew_$(corner).rpt) \
+	  > $(SELFTEST_DIR)/shift_skew.log
+	grep -q '^FAIL shift_skew_bfe_group0_slow' $(SELFTEST_DIR)/shift_skew.log
+	grep -q '^OPEN shift_skew_bfe_group0_fast' $(SELFTEST_DIR)/shift_skew.log
+	grep -q '^PASS shift_skew_bfe_group1_slow' $(SELFTEST_DIR)/shift_skew.log
