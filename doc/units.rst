@@ -54,11 +54,12 @@ Wrappers
      - two flops clocked by clk sampling rst_n_async; rst_n is the second
    * - sram_2p
      - see below
-     - fakeregfile_64x64 with BIST access and test bypass
+     - fakeregfile_64x64 with BIST access, a write register stage and test
+       bypass
 
 ``sram_2p``::
 
-    input         clk, test_mode,
+    input         clk, rst_n, test_mode,
     input         wen,  input [5:0] waddr, input [63:0] wdata,
     input         ren,  input [5:0] raddr,
     output [63:0] rdata,                       // valid in the cycle after ren
@@ -66,9 +67,15 @@ Wrappers
     input         bist_wen, input [5:0] bist_waddr, input [63:0] bist_wdata,
     input         bist_ren, input [5:0] bist_raddr
 
-The memory's rclk and wclk both take clk, wmask_in is tied to all ones. In
-test_mode, rdata is the selected write data, so no SRAM output is unknown in
-capture.
+The memory's rclk and wclk both take clk, wmask_in is tied to all ones. The
+write inputs pass one register stage after the BIST select, so the memory's
+write pins are driven by flops that sit beside them (only the enable flop is
+reset). A write presented in cycle t reaches the memory in cycle t+1 and is
+stored at edge t+2, so a read of that address may be presented in cycle t+2
+at the earliest. A read in cycle t+1 would meet the write at the memory in
+one cycle, where the model returns the old word and the SRAM's result is not
+specified. The design never issues it. In test_mode, rdata is the registered
+write data, so no SRAM output is unknown in capture.
 
 The SRAM model ``fakeregfile_64x64`` (tb/fakeregfile_64x64.v) has the pins
 of the kit's LEF: rclk, wclk, ren_in, raddr_in[5:0], wen_in, waddr_in[5:0],
@@ -199,7 +206,9 @@ reorder_port (top, x8, parameter PORT)
 Holds the egress port registers, four sram_2p (u_bank0 .. u_bank3), slot tags
 in flops, the expected sequence number and timer of each source, the release
 chooser and the egress stream. Word w of slot s is in bank w mod 4 at
-address 2s + w/4.
+address 2s + w/4. A cell is marked complete two cycles after its word 7
+leaves the write crossbar, once that word is stored, and only a complete
+cell can be chosen and read.
 
 mbist (top, x8)
 ---------------
@@ -217,7 +226,11 @@ mbist (top, x8)
     input  [255:0] bist_rdata
 
 March C- over 64 words of the four SRAMs at once, with data backgrounds of
-all zeros and all ones (10 operations a word, about 640 cycles).
+all zeros and all ones (10 operations a word, about 640 cycles). An idle
+cycle separates the elements, so that a read never follows a write of the
+same address in the next cycle. Each 16-bit group of the read data is
+reduced to "any one" and "all ones", which are registered before the
+compare, and done and the fail bits are set four cycles after the last read.
 
 cfg_bridge (top, x1)
 --------------------

@@ -27,7 +27,7 @@ module mbist (
   localparam [2:0] LAST_ELEMENT = 3'd5;
 
   // Cycles after the last read until its compare reaches fail
-  localparam [1:0] DRAIN = 2'd2;
+  localparam [1:0] DRAIN = 2'd3;
 
   reg rst_q;
 
@@ -46,6 +46,7 @@ module mbist (
   reg [2:0] element;
   reg [5:0] step;
   reg       second_op;
+  reg       pause;
 
   wire single_op    = (element == 3'd0) || (element == LAST_ELEMENT);
   wire do_read      = (element != 3'd0) && !second_op;
@@ -53,6 +54,7 @@ module mbist (
   wire going_down   = (element == 3'd3) || (element == 3'd4);
   wire address_done = single_op || second_op;
   wire last_op      = (element == LAST_ELEMENT) && (step == 6'd63);
+  wire operate      = running_q && !draining && !pause;
 
   always @(posedge clk) begin
     if (!rst_q) begin
@@ -65,6 +67,7 @@ module mbist (
       element    <= 3'd0;
       step       <= 6'd0;
       second_op  <= 1'b0;
+      pause      <= 1'b0;
     end else begin
       if (start && !waiting_q && !running_q) begin
         close_q    <= 1'b1;
@@ -87,11 +90,18 @@ module mbist (
           element   <= 3'd0;
           step      <= 6'd0;
           second_op <= 1'b0;
+          pause     <= 1'b0;
         end
       end
 
+      // The SRAMs store a write at the second edge after we issue it, so a
+      // read in the next cycle would see the old word. We leave one idle
+      // cycle between elements, where a turn of direction reads the address
+      // just written.
       if (running_q && !draining) begin
-        if (last_op) begin
+        if (pause) begin
+          pause <= 1'b0;
+        end else if (last_op) begin
           draining   <= 1'b1;
           wait_count <= 2'd0;
         end else if (!address_done) begin
@@ -101,6 +111,7 @@ module mbist (
           step      <= step + 6'd1;
           if (step == 6'd63) begin
             element <= element + 3'd1;
+            pause   <= 1'b1;
           end
         end
       end
@@ -132,45 +143,64 @@ module mbist (
       write_bit_q <= 1'b0;
       expect_q    <= 1'b0;
     end else begin
-      wen_q       <= running_q && !draining && do_write;
-      ren_q       <= running_q && !draining && do_read;
+      wen_q       <= operate && do_write;
+      ren_q       <= operate && do_read;
       address_q   <= going_down ? ~step : step;
       write_bit_q <= element[0];
       expect_q    <= !element[0];
     end
   end
 
-  // Compare, one cycle after the read. The mismatch of each SRAM is
-  // registered before it is folded into fail, to keep the SRAM output path
-  // short.
-  reg       check_q;
-  reg       check_expect_q;
-  reg [3:0] mismatch_q;
-  reg [3:0] fail_q;
+  // Compare. As the read data leaves the SRAMs, each 16-bit group is
+  // reduced to whether it holds any one and whether it is all ones, and
+  // these 32 bits are registered. The SRAMs' mismatches are formed from
+  // them in the cycle after and registered again before they are folded
+  // into fail.
+  reg         check_q;
+  reg         check_expect_q;
+  reg [15:0]  any_one_q;
+  reg [15:0]  all_one_q;
+  reg         compare_q;
+  reg         compare_expect_q;
+  reg [3:0]   mismatch_q;
+  reg [3:0]   fail_q;
 
   wire [3:0] mismatch;
+
+  genvar g;
+  generate
+    for (g = 0; g < 16; g = g + 1) begin : g_group
+      always @(posedge clk) begin
+        any_one_q[g] <= |bist_rdata[16*g +: 16];
+        all_one_q[g] <= &bist_rdata[16*g +: 16];
+      end
+    end
+  endgenerate
 
   genvar b;
   generate
     for (b = 0; b < 4; b = b + 1) begin : g_compare
-      wire [63:0] word    = bist_rdata[64*b +: 64];
-      wire        any_one = |word;
-      wire        all_one = &word;
+      wire any_one = |any_one_q[4*b +: 4];
+      wire all_one = &all_one_q[4*b +: 4];
 
-      assign mismatch[b] = check_expect_q ? !all_one : any_one;
+      assign mismatch[b] = compare_expect_q ? !all_one : any_one;
     end
   endgenerate
 
   always @(posedge clk) begin
     if (!rst_q) begin
-      check_q        <= 1'b0;
-      check_expect_q <= 1'b0;
-      mismatch_q     <= 4'd0;
-      fail_q         <= 4'd0;
+      check_q          <= 1'b0;
+      check_expect_q   <= 1'b0;
+      compare_q        <= 1'b0;
+      compare_expect_q <= 1'b0;
+      mismatch_q       <= 4'd0;
+      fail_q           <= 4'd0;
     end else begin
-      check_q        <= ren_q;
-      check_expect_q <= expect_q;
-      mismatch_q     <= check_q ? mismatch : 4'd0;
+      check_q          <= ren_q;
+      check_expect_q   <= expect_q;
+      compare_q        <= check_q;
+      compare_expect_q <= check_expect_q;
+      mismatch_q       <= compare_q ? mismatch : 4'd0;
       if (start && !waiting_q && !running_q) begin
         fail_q <= 4'd0;
       end else begin

@@ -148,17 +148,25 @@ module reorder_port #(
     .bank_wdata (bank_wdata)
   );
 
-  // Word 7 lies in bank 3 at an odd address, so its write completes the cell
+  // Word 7 lies in bank 3 at an odd address, so its write completes the cell.
+  // The banks register their writes, so word 7 is stored at the second edge
+  // after the crossbar, and done_set waits the same two cycles. A read of
+  // the cell then never reaches a bank before its last write.
+  reg       last_write;
+  reg [4:0] last_slot;
   reg       done_set;
   reg [4:0] done_slot;
 
   always @(posedge clk) begin
     if (!run) begin
-      done_set <= 1'b0;
+      last_write <= 1'b0;
+      done_set   <= 1'b0;
     end else begin
-      done_set <= bank_wen[3] & bank_waddr[18];
+      last_write <= bank_wen[3] & bank_waddr[18];
+      done_set   <= last_write;
     end
-    done_slot <= bank_waddr[23:19];
+    last_slot <= bank_waddr[23:19];
+    done_slot <= last_slot;
   end
 
   // Headers
@@ -278,6 +286,7 @@ module reorder_port #(
   // Banks
   sram_2p u_bank0 (
     .clk        (clk),
+    .rst_n      (run),
     .test_mode  (test_mode),
     .wen        (bank_wen[0]),
     .waddr      (bank_waddr[5:0]),
@@ -295,6 +304,7 @@ module reorder_port #(
 
   sram_2p u_bank1 (
     .clk        (clk),
+    .rst_n      (run),
     .test_mode  (test_mode),
     .wen        (bank_wen[1]),
     .waddr      (bank_waddr[11:6]),
@@ -312,6 +322,7 @@ module reorder_port #(
 
   sram_2p u_bank2 (
     .clk        (clk),
+    .rst_n      (run),
     .test_mode  (test_mode),
     .wen        (bank_wen[2]),
     .waddr      (bank_waddr[17:12]),
@@ -329,6 +340,7 @@ module reorder_port #(
 
   sram_2p u_bank3 (
     .clk        (clk),
+    .rst_n      (run),
     .test_mode  (test_mode),
     .wen        (bank_wen[3]),
     .waddr      (bank_waddr[23:18]),

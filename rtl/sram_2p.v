@@ -1,5 +1,7 @@
+// Two-port SRAM wrapper with BIST access, a write register stage and test bypass
 module sram_2p (
   input  wire        clk,
+  input  wire        rst_n,
   input  wire        test_mode,
   input  wire        wen,
   input  wire [5:0]  waddr,
@@ -15,9 +17,24 @@ module sram_2p (
   input  wire [5:0]  bist_raddr
 );
 
-  wire        mem_wen   = bist_en ? bist_wen   : wen;
-  wire [5:0]  mem_waddr = bist_en ? bist_waddr : waddr;
-  wire [63:0] mem_wdata = bist_en ? bist_wdata : wdata;
+  // Write register stage. The memory's write pins are driven straight from
+  // these flops, to be placed beside the pins. A write is stored at the
+  // second edge after it is presented here.
+  reg        write_q;
+  reg [5:0]  write_addr_q;
+  reg [63:0] write_data_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_q <= 1'b0;
+    end else begin
+      write_q <= bist_en ? bist_wen : wen;
+    end
+    write_addr_q <= bist_en ? bist_waddr : waddr;
+    write_data_q <= bist_en ? bist_wdata : wdata;
+  end
+
+  // Read select
   wire        mem_ren   = bist_en ? bist_ren   : ren;
   wire [5:0]  mem_raddr = bist_en ? bist_raddr : raddr;
   wire [63:0] mem_rdata;
@@ -25,9 +42,9 @@ module sram_2p (
   fakeregfile_64x64 u_mem (
     .wclk      (clk),
     .rclk      (clk),
-    .wen_in    (mem_wen),
-    .waddr_in  (mem_waddr),
-    .wdata_in  (mem_wdata),
+    .wen_in    (write_q),
+    .waddr_in  (write_addr_q),
+    .wdata_in  (write_data_q),
     .wmask_in  ({64{1'b1}}),
     .ren_in    (mem_ren),
     .raddr_in  (mem_raddr),
@@ -35,6 +52,11 @@ module sram_2p (
   );
 
   // Test bypass: the memory output is unknown in capture
-  assign rdata = test_mode ? mem_wdata : mem_rdata;
+  assign rdata = test_mode ? write_data_q : mem_rdata;
+
+  // The model returns the old word when one address is read and written in
+  // one cycle, and the SRAM's answer is not specified, so it never happens
+  read_beside_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(write_q && mem_ren && write_addr_q == mem_raddr));
 
 endmodule
