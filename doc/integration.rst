@@ -13,37 +13,103 @@ what the block expects of its surroundings.
 Views
 -----
 
-``make handoff`` builds the views from the routed databases of both levels
-and writes them to ``build/handoff/``.
+``make handoff`` copies the views of both levels from the routed layouts into
+``build/handoff/plane`` and ``build/handoff/bfe``. The tile is handed over as
+a block of its own, so the chip team gets both levels and reads the tile's
+views wherever the top places it (the eight instances u_plane0 to u_plane7 of
+``plane``). Each folder holds the same set of files.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - file
+   * - file
      - content
-   * - layout
-     - bfe.gds
-     - the top with the eight tiles and the standard cells merged in
-   * - abstract
-     - bfe.lef
-     - outline, signal pins by edge, supply pins, routing blockages up to M9
-   * - timing
-     - bfe_slow.lib, bfe_fast.lib
-     - the block at the slow corner (SS, 0.63 V, 100 C) and the fast corner
-   * - netlist
-     - bfe.v, plane.v
-     - the routed top and the tile, with scan flops and stitched chains
-   * - parasitics
-     - bfe.spef, plane.spef
-     - extracted from the routed top and tile
-   * - constraints
-     - bfe_func.sdc, bfe_shift.sdc, bfe_capture.sdc
-     - one for each mode, written from the routed design so that each file
-       stands alone
+   * - final.gds
+     - layout. The top's has the tiles and the standard cells merged in, and
+       the 32 SRAMs as empty cells (see Open items).
+   * - plane.lef, bfe.lef
+     - abstract: outline, signal and supply pins, and every layer that the
+       level uses blocked over its whole outline
+   * - plane_slow.lib, plane_fast.lib, plane_typ.lib (bfe the same)
+     - timing models at the slow (SS, 0.63 V, 100 C), fast (FF) and typical
+       (TT) corners
+   * - final.v
+     - routed netlist with the scan flops, clock tree and stitched chains,
+       without fill cells
+   * - final_slow.spef, final_fast.spef
+     - parasitics of the routed level alone
+   * - func.sdc, shift.sdc, capture.sdc, common.sdc
+     - constraints of the three modes, each of which reads common.sdc from
+       its own folder
+   * - manifest.txt
+     - every file above with its size in bytes and its SHA-1
 
-For flat timing, read bfe.v and plane.v with their SPEF files and the mode's
-SDC. The tiles are the eight instances u_plane0 to u_plane7 of ``plane``.
+The abstract and the timing models are written from the routed database,
+one session a corner, from the functional constraints without the
+set_driving_cell line. A driving cell on the clock port would otherwise be
+counted into every arc of the model (about 25 ps on ASAP7). The tile's views
+are the ones that the top itself is built against (``flow/plane/finish.tcl``),
+and the top's come from ``flow/bfe/finish.tcl``. The models leave out the
+exceptions that end at a port, such as the cut to scan_out, so they are
+slightly pessimistic there. The log of each session
+(``build/plane/7_final_<corner>.log``, ``build/handoff/views/bfe_<corner>.log``)
+prints the mean clock arrival at the level's registers, which the
+neighbours' port registers must be balanced to.
+
+The kit's extraction rules have a single model, so the slow and fast SPEF
+files carry the same RC, and no typical SPEF is written. The constraints
+source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``, which the
+chip's timing run must provide as well.
+
+For flat timing, read both netlists with their SPEF files (the tile's once
+for each instance) and the mode's SDC.
+
+Equivalence
+-----------
+
+The routed netlist of each level (final.v above) is proved equal to its RTL
+by ``make equiv-plane`` and ``make equiv-bfe``, with the results in
+``build/equiv/<level>``. The proof is sequential. For every state that the
+netlist can power up in, the RTL has a state from which both give the same
+outputs for every sequence of inputs. Registers need not pair one to one,
+since the RTL holds a few register bits that nothing reads and synthesis
+drops. The top's macros (the 32 SRAMs and the eight tiles) are compared at
+their pins: every macro input pin is compared, and every macro output is a
+free input to both sides. The inside of the tile is covered by the tile's
+own proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clocks
+     - held at 0
+     - free
+     - run time
+   * - plane
+     - clk
+     - scan_en
+     - test_mode, scan_in
+     - 5 s
+   * - bfe
+     - core_clk, cfg_clk, scan_clk0 .. scan_clk3
+     - scan_en0 .. scan_en3
+     - test_mode, scan_in
+     - 31 s, and 20 s for the synthesis run that guides it
+
+scan_out is left out of both designs, because the RTL ties it low and the
+layout drives it from the chains. The following are not covered:
+
+* shift itself, since the chains carry data only while a scan enable is
+  high. The scan shift simulation (``make scan-sim``) covers it.
+* at the top, with several clocks, glitches on clocks and resets and the
+  crossings between cfg_clk and core_clk. These rest on the synchronizers and
+  on the crossing constraints in func.sdc.
+* the tap cells, which have no logic, the SRAM contents and all timing.
+
+``make equiv-selftest`` turns the buffer that drives lane_credit[0] in a
+copy of the tile's netlist into an inverter, and passes only if the check
+then fails at that port.
 
 Neighbours
 ----------
