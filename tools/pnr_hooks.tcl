@@ -101,3 +101,11 @@ proc repair_design_all_ports {} {
 proc set_late_net_rule {} {
   set_opt_config -wide_late_nets 1
 }
+
+# Last rounds on a routed database: as repair_routed, and where a miss is
+# narrow at the end, late nets that go round are shortened and the clocks
+# of late registers moved
+proc repair_routed_closing {hold_margin rules} {
+  repair_routed_timing -hold_margin $hold_margin -all_gains \
+    -extract_args [list -exact -ext_model_file $rules]
+}
