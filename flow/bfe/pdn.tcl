@@ -14,17 +14,20 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bumps stand on a 50 um grid, VDD where row and column add up to an even
-# number. M9 straps run in VDD/VSS pairs under each bump column and M8
-# straps under each bump row, so that every bump lands on a strap of its net.
+# number, each on a pad of 20 um. M8 and M9 carry a mesh of VDD/VSS strap
+# pairs at a 10 um pitch, so that every pad covers two straps of its net.
+# With one pair under each bump row and column, the top dropped 8.3% at
+# 1.25 times its power, worst at the SRAMs 60 um from a bump.
 set bump_pitch 50.0
+set pad_size 20.0
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 set bump_x0 [expr {fmod($die_width, $bump_pitch) / 2.0 + $bump_pitch / 2.0}]
 set bump_y0 [expr {fmod($die_height, $bump_pitch) / 2.0 + $bump_pitch / 2.0}]
 set mesh_width 1.6
-set mesh_spacing 2.0
-set mesh_offset [expr {$mesh_width / 2.0 + $mesh_spacing / 2.0}]
+set mesh_pitch 10.0
+set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
 
 # The M7 straps cross every M6 strap of the tiles and reach the rails of
 # the top through M6 and M5.
@@ -36,10 +39,10 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.56 -pitch 10.8 -offset 2.0
 # The mesh runs to the die's edges, since the outer bump rows lie beyond
 # the last strap crossing that would otherwise end it.
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -starts_with POWER \
-  -offset [expr {$bump_y0 - $mesh_offset - $mesh_width / 2.0}] -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -starts_with POWER \
-  -offset [expr {$bump_x0 - $mesh_offset - $mesh_width / 2.0}] -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -starts_with POWER \
+  -offset [expr {fmod($bump_y0, $mesh_pitch)}] -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -starts_with POWER \
+  -offset [expr {fmod($bump_x0, $mesh_pitch)}] -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -62,10 +65,9 @@ add_pdn_connect -grid srams -layers {M5 M6}
 pdngen
 
 # Bumps, as supply pins on M9
-# Each pin is the piece of its net's nearest M9 strap under the bump, taken
+# Each bump's pin is the set of its net's M9 straps under its pad, taken
 # from the grid as built. Pins that stood off their strap by half a width
 # were reported by the router as ports it could not reach.
-set m9 [[ord::get_db_tech] findLayer M9]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
@@ -85,46 +87,30 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-
-proc strap_under {straps x y} {
-  set best {}
-  set best_distance 1e30
-  foreach strap $straps {
-    lassign $strap x0 y0 x1 y1
-    if {$y < $y0 || $y > $y1} {
-      continue
-    }
-    set distance [expr {abs(($x0 + $x1) / 2.0 - $x)}]
-    if {$distance < $best_distance} {
-      set best $strap
-      set best_distance $distance
-    }
-  }
-  return $best
-}
+set m9 [[ord::get_db_tech] findLayer M9]
 
 set bumps 0
-set pin_half_height [expr {round(2.0 * $dbu)}]
+set half_pad [expr {round($pad_size / 2.0 * $dbu)}]
 for {set row 0} {$bump_y0 + $row * $bump_pitch < $die_height} {incr row} {
   for {set column 0} {$bump_x0 + $column * $bump_pitch < $die_width} {incr column} {
-    if {($row + $column) % 2 == 0} {
-      set net_name VDD
-      set x [expr {$bump_x0 + $column * $bump_pitch - $mesh_offset}]
-    } else {
-      set net_name VSS
-      set x [expr {$bump_x0 + $column * $bump_pitch + $mesh_offset}]
-    }
+    set net_name [expr {($row + $column) % 2 == 0 ? "VDD" : "VSS"}]
+    set x [expr {round(($bump_x0 + $column * $bump_pitch) * $dbu)}]
     set y [expr {round(($bump_y0 + $row * $bump_pitch) * $dbu)}]
-    set strap [strap_under $straps($net_name) [expr {round($x * $dbu)}] $y]
-    if {$strap eq {}} {
-      puts "bump at [format %.3f $x], [expr {$y / double($dbu)}]: no $net_name strap under it"
+    set pieces 0
+    foreach strap $straps($net_name) {
+      lassign $strap x0 y0 x1 y1
+      if {$x1 < $x - $half_pad || $x0 > $x + $half_pad || $y1 < $y - $half_pad || $y0 > $y + $half_pad} {
+        continue
+      }
+      set pin [odb::dbBPin_create $terms($net_name)]
+      odb::dbBox_create $pin $m9 $x0 [expr {max($y0, $y - $half_pad)}] $x1 [expr {min($y1, $y + $half_pad)}]
+      $pin setPlacementStatus FIRM
+      incr pieces
+    }
+    if {$pieces == 0} {
+      puts "bump at [expr {$x / double($dbu)}], [expr {$y / double($dbu)}]: no $net_name strap under its pad"
       exit 1
     }
-    lassign $strap x0 y0 x1 y1
-    set pin [odb::dbBPin_create $terms($net_name)]
-    odb::dbBox_create $pin $m9 $x0 [expr {max($y0, $y - $pin_half_height)}] \
-      $x1 [expr {min($y1, $y + $pin_half_height)}]
-    $pin setPlacementStatus FIRM
     incr bumps
   }
 }
