@@ -30,6 +30,31 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Register port
+# In capture mode the cfg side runs on the core clock, and its ports keep
+# 40% of that period. Left to the functional timing, which gives cfg_clk
+# 10 ns, placement put the bridge 900 ps of wire from its pins. Its cells
+# stay in the west column beside them.
+set cfg_region [odb::dbRegion_create $block cfg_port]
+odb::dbBox_create $cfg_region 0 0 [[[$block findInst u_plane0] getBBox] xMin] [[$block getDieArea] yMax]
+set cfg_group [odb::dbGroup_create $cfg_region cfg_port]
+set cfg_cells 0
+foreach inst [$block getInsts] {
+  if {[string match {u_cfg_bridge.*} [$inst getName]]} {
+    $cfg_group addInst $inst
+    incr cfg_cells
+  }
+}
+puts "register port cells in the west column: $cfg_cells"
+
+# Scan nets
+# The functional constraints hold scan_en0..3 and scan_in constant, so
+# their nets show no slew and repair would leave a scan input to cross the
+# strip unbuffered. They are timed here as plain inputs instead.
+set scan_ports [get_ports {scan_en0 scan_en1 scan_en2 scan_en3 scan_in[*]}]
+unset_case_analysis $scan_ports
+set_input_delay 0 -clock core_clk $scan_ports
+
 # Global placement
 global_placement -timing_driven -density 0.72
 
@@ -83,8 +108,8 @@ puts "nets on M6: [llength $long_nets]"
 estimate_parasitics -placement
 report_stage 4_1_global
 
-# Slew, load and fanout
-repair_design
+# Slew, load and fanout, scan and test nets included
+repair_design_all_ports
 detailed_placement
 estimate_parasitics -placement
 
