@@ -8,6 +8,9 @@ include tools/tools.mk
 -include tb/bench.mk
 -include tb/plane_bench.mk
 -include model/model.mk
+include mk/targets.mk
+include mk/timing.mk
+include mk/handoff.mk
 
 BUILD := build
 
@@ -131,6 +134,15 @@ route-plane: cts-plane
 	  $(PLANE)/final.odb $(PLANE)/final.def $(PLANE)/final.v $(PLANE)/final.gds, \
 	  $(plane_env) $(call PNR_RUN,$(FLOW_DIR)/plane/route.tcl,$(PLANE)/6_route.log))
 
+# Routed checks: unconstrained endpoints, supply, unrouted nets, macros
+route-checks-plane: route-plane
+	$(call stage,$(PLANE)/6_route_checks.sha1, \
+	  $(PLANE)/final.odb $(PLANE_SDC_FILES) $(FLOW_DIR)/route_checks.tcl $(LAYOUT_COMMON), \
+	  $(SLOW_LIBS), \
+	  $(PLANE)/6_route_checks.rpt, \
+	  $(plane_env) MACRO_LEFS= MACRO_LIBS= \
+	  $(call PNR_RUN,$(FLOW_DIR)/route_checks.tcl,$(PLANE)/6_route_checks.log))
+
 # Abstract and timing views of the routed tile for the top, one session a
 # corner, from the constraints without the driving cell
 final-plane: route-plane
@@ -200,7 +212,7 @@ place-bfe: pdn-bfe
 # Clock tree, balanced against the tiles' views, with setup and hold repaired
 BFE_VIEWS := $(SRAM_LIB) $(PLANE)/plane_slow.lib $(PLANE)/plane_fast.lib $(PLANE)/plane_typ.lib
 
-.PHONY: cts-bfe route-bfe
+.PHONY: cts-bfe route-bfe eco-bfe
 
 cts-bfe: place-bfe
 	$(call stage,$(BFE)/5_cts.sha1, \
@@ -217,13 +229,34 @@ route-bfe: cts-bfe
 	  $(BFE)/5_cts.odb $(BFE_MACRO_LEFS) $(BFE_VIEWS) $(PLANE)/final.gds $(BFE_SDC_FILES) \
 	  $(FLOW_DIR)/bfe/route.tcl $(LAYOUT_COMMON), \
 	  $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE) $(CELL_GDS), \
-	  $(BFE)/final.odb $(BFE)/final.def $(BFE)/final.v $(BFE)/final.gds, \
+	  $(BFE)/6_route.odb, \
 	  $(bfe_env) $(call PNR_RUN,$(FLOW_DIR)/bfe/route.tcl,$(BFE)/6_route.log))
+
+# ECO on the routed database, fill, and the database, netlist and GDS that
+# sign-off reads
+eco-bfe: route-bfe
+	$(call stage,$(BFE)/7_eco.sha1, \
+	  $(BFE)/6_route.odb $(BFE_MACRO_LEFS) $(BFE_VIEWS) $(PLANE)/final.gds $(BFE_SDC_FILES) \
+	  $(FLOW_DIR)/bfe/eco.tcl $(LAYOUT_COMMON), \
+	  $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE) $(CELL_GDS), \
+	  $(BFE)/final.odb $(BFE)/final.def $(BFE)/final.v $(BFE)/final.gds, \
+	  $(bfe_env) $(call PNR_RUN,$(FLOW_DIR)/bfe/eco.tcl,$(BFE)/7_eco.log))
 
 # ---------------------------------------------------------------------------
 # Pictures of the placed layouts
 
-.PHONY: pictures picture-plane picture-bfe
+route-checks-bfe: eco-bfe
+	$(call stage,$(BFE)/6_route_checks.sha1, \
+	  $(BFE)/final.odb $(BFE_MACRO_LEFS) $(BFE_MACRO_LIBS) $(BFE_SDC_FILES) \
+	  $(FLOW_DIR)/route_checks.tcl $(LAYOUT_COMMON), \
+	  $(SLOW_LIBS), \
+	  $(BFE)/6_route_checks.rpt, \
+	  $(bfe_env) MACRO_LEFS="$(BFE_MACRO_LEFS)" MACRO_LIBS="$(BFE_MACRO_LIBS)" \
+	  $(call PNR_RUN,$(FLOW_DIR)/route_checks.tcl,$(BFE)/6_route_checks.log))
+
+.PHONY: route-checks-plane route-checks-bfe
+
+.PHONY: pictures picture-plane picture-bfe picture-plane-routed picture-bfe-routed
 
 picture-plane: place-plane
 	$(call stage,$(PLANE)/picture.sha1, \
@@ -240,7 +273,23 @@ picture-bfe: place-bfe
 	  IMAGE_RESOLUTION=0.1 \
 	  $(call VIEW_RUN,$(FLOW_DIR)/picture.tcl,$(BFE)/picture.log))
 
-pictures: picture-plane picture-bfe
+# Routed levels
+picture-plane-routed: route-plane
+	$(call stage,$(PLANE)/picture_routed.sha1, \
+	  $(PLANE)/final.def $(FLOW_DIR)/picture.tcl, 0.04, \
+	  $(PLANE)/final.png, \
+	  DEF_FILE=$(PLANE)/final.def IMAGE_FILE=$(PLANE)/final.png EXTRA_LEFS= IMAGE_RESOLUTION=0.04 \
+	  $(call VIEW_RUN,$(FLOW_DIR)/picture.tcl,$(PLANE)/picture_routed.log))
+
+picture-bfe-routed: eco-bfe
+	$(call stage,$(BFE)/picture_routed.sha1, \
+	  $(BFE)/final.def $(BFE_MACRO_LEFS) $(FLOW_DIR)/picture.tcl, 0.1, \
+	  $(BFE)/final.png, \
+	  DEF_FILE=$(BFE)/final.def IMAGE_FILE=$(BFE)/final.png EXTRA_LEFS="$(BFE_MACRO_LEFS)" \
+	  IMAGE_RESOLUTION=0.1 \
+	  $(call VIEW_RUN,$(FLOW_DIR)/picture.tcl,$(BFE)/picture_routed.log))
+
+pictures: picture-plane picture-bfe picture-plane-routed picture-bfe-routed
 
 # Small copies for the documents, scaled down by ImageMagick
 .PHONY: doc-pictures
@@ -249,10 +298,13 @@ doc-pictures: pictures
 	@mkdir -p doc/images
 	convert $(PLANE)/4_place.png -resize 1200x -strip -colors 64 PNG8:doc/images/plane_place.png
 	convert $(BFE)/4_place.png -resize 1600x -strip -colors 64 PNG8:doc/images/bfe_place.png
+	convert $(PLANE)/final.png -resize 1200x -strip -colors 64 PNG8:doc/images/plane_routed.png
+	convert $(BFE)/final.png -resize 1600x -strip -colors 64 PNG8:doc/images/bfe_routed.png
 
 .PHONY: flow
 
-flow: synth-plane floorplan-plane place-plane cts-plane route-plane final-plane synth-bfe floorplan-bfe place-bfe pictures
+flow: synth-plane floorplan-plane place-plane cts-plane route-plane route-checks-plane final-plane \
+  synth-bfe floorplan-bfe place-bfe cts-bfe route-bfe eco-bfe route-checks-bfe pictures
 
 # Landing checks, which use the folders above
 include mk/ci.mk

@@ -1,7 +1,8 @@
-# Landing checks: the function groups of sign-off, the flow at full size as
-# far as it goes, the early sign-off of each placed level, and the project's
-# own floorplan and flow checks. Misses listed in signoff/pending don't fail.
-# The function checks and the layout run side by side.
+# Landing checks: the function groups of sign-off, the flow at full size
+# through routing at both levels, the early sign-off of each placed level,
+# the project's own floorplan, flow and target checks, and the equivalence
+# of each routed netlist with its RTL. Misses listed in signoff/pending
+# don't fail. The function checks and the layout run side by side.
 
 PYTHON ?= /usr/bin/python3
 CI_DIR := $(BUILD)/ci
@@ -14,7 +15,7 @@ ci: ci-selftest
 	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
 
 ci-layout: flow
-	$(MAKE) --no-print-directory ci-early ci-own
+	$(MAKE) --no-print-directory ci-early ci-own equiv equiv-selftest
 
 # The project's own checks must fail on known bad inputs
 ci-selftest:
@@ -28,14 +29,18 @@ ci-selftest:
 	grep -q '^FAIL flow_plane_setup' $(CI_DIR)/selftest_flow.log
 	grep -q '^FAIL slvt_plane' $(CI_DIR)/selftest_flow.log
 	! $(PYTHON) scripts/check_flow.py --level plane tests/cases/flow_bad.log \
-	  --routed plane tests/cases/flow_bad.log tests/cases/route_drc_bad.rpt > $(CI_DIR)/selftest_route.log
+	  --routed plane tests/cases/flow_bad.log tests/cases/route_drc_bad.rpt tests/cases/route_checks_bad.rpt \
+	  > $(CI_DIR)/selftest_route.log
 	grep -q '^FAIL flow_plane_route_hold' $(CI_DIR)/selftest_route.log
 	grep -q '^FAIL flow_plane_route_drc' $(CI_DIR)/selftest_route.log
+	grep -q '^FAIL flow_plane_route_unconstrained' $(CI_DIR)/selftest_route.log
+	grep -q '^FAIL flow_plane_route_unrouted' $(CI_DIR)/selftest_route.log
+	$(MAKE) --no-print-directory timing-selftest targets-selftest ir-selftest
 
 ci-function:
 	@mkdir -p $(CI_DIR)
-	$(SIGNOFF) run signoff/plane.toml --only lock,design,bench,mutants -j 3 --out $(CI_DIR)/plane_function
-	$(SIGNOFF) run signoff/bfe.toml --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/bfe_function
+	$(SIGNOFF) run signoff/plane.toml --only lock,design,bench,coverage,mutants -j 3 --out $(CI_DIR)/plane_function
+	$(SIGNOFF) run signoff/bfe.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/bfe_function
 
 ci-early:
 	@mkdir -p $(CI_DIR)
@@ -51,4 +56,6 @@ ci-own:
 	  $(foreach lef,$(KIT_LEFS) $(PLANE)/plane.lef,--lef $(lef))
 	$(PYTHON) scripts/check_flow.py --pending signoff/pending \
 	  --level plane $(PLANE)/4_place.log --level bfe $(BFE)/4_place.log \
-	  --routed plane $(PLANE)/6_route.log $(PLANE)/6_route_drc.rpt
+	  --routed plane $(PLANE)/6_route.log $(PLANE)/6_route_drc.rpt $(PLANE)/6_route_checks.rpt \
+	  --routed bfe $(BFE)/7_eco.log $(BFE)/7_eco_drc.rpt $(BFE)/6_route_checks.rpt
+	$(MAKE) --no-print-directory targets

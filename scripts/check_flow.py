@@ -39,8 +39,9 @@ def summary(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", nargs=2, action="append", metavar=("NAME", "LOG"), required=True)
-    parser.add_argument("--routed", nargs=3, action="append", default=[], metavar=("NAME", "LOG", "DRC"),
-                        help="a routed level: its routing log and the router's DRC report (empty when clean)")
+    parser.add_argument("--routed", nargs=4, action="append", default=[], metavar=("NAME", "LOG", "DRC", "CHECKS"),
+                        help="a routed level: its routing log, the router's DRC report (empty when clean) "
+                             "and the routed checks report")
     parser.add_argument("--pending")
     args = parser.parse_args()
     pending = read_pending(args.pending)
@@ -63,7 +64,7 @@ def main():
         if "slvt_pct" in figures:
             check(f"slvt_{level}", figures["slvt_pct"] <= SLVT_MAX_PCT,
                   f"{level}: SLVT {figures['slvt_pct']:.1f}% of cells against at most {SLVT_MAX_PCT:.0f}%")
-    for level, log, drc in args.routed:
+    for level, log, drc, checks in args.routed:
         figures, errors = summary(log)
         check(f"flow_{level}_route_report", "wns_ps" in figures and "hold_ps" in figures,
               f"{level}: routed setup and hold read from {log}")
@@ -77,6 +78,15 @@ def main():
             check(f"flow_{level}_route_drc", not markers, f"{level}: router DRC report, {len(markers)} lines")
         except OSError:
             check(f"flow_{level}_route_drc", False, f"{level}: router DRC report {drc} missing")
+        try:
+            text = open(checks).read()
+            for name, key in (("unconstrained endpoints", "unconstrained"), ("supply nets not whole", "supply"),
+                              ("unrouted nets", "unrouted"), ("illegal macros", "macros")):
+                found = re.search(rf"^{name}\s+(\d+)$", text, re.M)
+                check(f"flow_{level}_route_{key}", found is not None and int(found.group(1)) == 0,
+                      f"{level}: {name} " + (found.group(1) if found else f"not read from {checks}"))
+        except OSError:
+            check(f"flow_{level}_route_checks", False, f"{level}: routed checks report {checks} missing")
     print(f"flow check: {failures} failed")
     sys.exit(1 if failures else 0)
 

@@ -17,6 +17,15 @@ read_db $::env(RESULTS)/5_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
+# Shift enables and chain inputs
+# The functional constraints hold scan_en0..3 and scan_in at 0, but they
+# switch in shift mode, where their paths to the scan flops and the tiles'
+# chain inputs need hold like any input's. They are left free here with an
+# early arrival, so that hold repair sees them.
+set scan_ports [get_ports {scan_en0 scan_en1 scan_en2 scan_en3 scan_in[*]}]
+unset_case_analysis $scan_ports
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 $scan_ports
+
 set_estimate_layers
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal M2-M7 -clock M5-M6
@@ -40,13 +49,24 @@ proc report_step {stage} {
 # routing, so only the nets on the edges that overflow are lifted, and
 # the route is made once more. Any edge still over capacity stops the
 # stage with the congestion report.
+# The router stops with an error when it judges a small overflow unlikely
+# to close; its report is then read the same way.
+proc overflow_after_route {report} {
+  if {[catch {route_globally $report} overflow]} {
+    set channel [open $report]
+    set overflow [regexp -all {violation type} [read $channel]]
+    close $channel
+  }
+  return $overflow
+}
+
 set congestion $::env(RESULTS)/6_route_congestion.rpt
-set overflow [route_globally $congestion]
+set overflow [overflow_after_route $congestion]
 if {$overflow > 0} {
   set lifted [congested_nets $congestion]
   puts "global route: $overflow gcell edges over capacity, [llength $lifted] nets held to M5-M7"
   set_net_layers [get_nets $lifted] M5-M7
-  set overflow [route_globally $congestion]
+  set overflow [overflow_after_route $congestion]
 }
 if {$overflow > 0} {
   puts "global route: $overflow gcell edges over capacity, see $congestion"
@@ -56,6 +76,11 @@ estimate_parasitics -global_routing
 report_step 6_1_global
 
 # Repair on global routes
+# Slew repair here puts about 24,000 buffers on nets that it judges long or
+# too slow into the tiles, and costs about 80 ps of setup. Left to the
+# routed wires instead, the limits were not mended, because every round of
+# repair that did not also close the router's violations was undone: 995
+# pins stayed over the slew limit.
 global_route -start_incremental
 repair_design
 repair_timing -setup
@@ -70,40 +95,8 @@ report_step 6_2_repair
 detailed_route -output_drc $::env(RESULTS)/6_route_drc.rpt
 repair_routed 5 $rules
 
-# Antennas
-check_antennas -report_file $::env(RESULTS)/6_route_antenna.rpt
-
-# Fill
-set fillers {}
-foreach flavor {R L SL} {
-  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-drt::check_drc -output_file $::env(RESULTS)/6_route_drc.rpt
-
-# Routed database, netlist, GDS and DEF
-# The SRAMs come as an abstract alone and stay empty cells in the GDS.
-write_db $::env(RESULTS)/final.odb
-write_verilog -remove_cells $fillers $::env(RESULTS)/final.v
-write_layout_gds $::env(RESULTS)/final.gds $::env(PLATFORM_DIR)/KLayout/asap7.lyt \
-  [concat $::env(CELL_GDS) $::env(PLANE_RESULTS)/final.gds] {fakeregfile.*}
-write_def $::env(RESULTS)/final.def
-
-# OpenROAD's DEF reader stops at the scan chain section that the layout
-# tool writes, and the sign-off reads this DEF, so the section is dropped.
-# The chains are wired in the netlist and stay in the database.
-set channel [open $::env(RESULTS)/final.def]
-set text [read $channel]
-close $channel
-set start [string first "\nSCANCHAINS " $text]
-if {$start >= 0} {
-  set end [string first "\nEND SCANCHAINS\n" $text $start]
-  set channel [open $::env(RESULTS)/final.def w]
-  puts -nonewline $channel [string replace $text [expr {$start + 1}] [expr {$end + 15}]]
-  close $channel
-}
+# Routed database, before fill, for the ECO stage
+write_db $::env(RESULTS)/6_route.odb
 
 # Timing on extracted wires
 extract_for_timing $rules

@@ -1,0 +1,84 @@
+# Core top ECO on the routed database: the last timing and limit misses,
+# then fill, checks and the files that sign-off reads
+
+source $::env(FLOW_DIR)/common/kit.tcl
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(SRAM_LEF) $::env(PLANE_RESULTS)/plane.lef] {
+  read_lef $lef
+}
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(SRAM_LIB) \
+      $::env(PLANE_RESULTS)/plane_$corner.lib] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(RESULTS)/6_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+set_estimate_layers
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal M2-M7 -clock M5-M6
+set_repair_effort high 10
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Timing of a step, with hold beside setup
+proc report_step {stage} {
+  report_stage $stage
+  set line [format "worst hold slack %8.1f ps" [sta::worst_slack -min]]
+  set channel [open $::env(RESULTS)/${stage}_timing.rpt a]
+  puts $channel $line
+  close $channel
+  puts $line
+}
+
+extract_for_timing $rules
+report_step 7_eco_start
+
+# Late ends
+# Rounds of repair on extracted wires, each routed and kept only if it
+# gains. Near the end, late nets that go round are shortened and the
+# clocks of late registers moved.
+repair_routed_closing 5 $rules
+
+# Antennas
+check_antennas -report_file $::env(RESULTS)/7_eco_antenna.rpt
+
+# Fill
+set fillers {}
+foreach flavor {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+drt::check_drc -output_file $::env(RESULTS)/7_eco_drc.rpt
+
+# Routed database, netlist, GDS and DEF
+# The SRAMs come as an abstract alone and stay empty cells in the GDS.
+write_db $::env(RESULTS)/final.odb
+write_verilog -remove_cells $fillers $::env(RESULTS)/final.v
+write_layout_gds $::env(RESULTS)/final.gds $::env(PLATFORM_DIR)/KLayout/asap7.lyt \
+  [concat $::env(CELL_GDS) $::env(PLANE_RESULTS)/final.gds] {fakeregfile.*}
+write_def $::env(RESULTS)/final.def
+
+# OpenROAD's DEF reader stops at the scan chain section that the layout
+# tool writes, and the sign-off reads this DEF, so the section is dropped.
+# The chains are wired in the netlist and stay in the database.
+set channel [open $::env(RESULTS)/final.def]
+set text [read $channel]
+close $channel
+set start [string first "\nSCANCHAINS " $text]
+if {$start >= 0} {
+  set end [string first "\nEND SCANCHAINS\n" $text $start]
+  set channel [open $::env(RESULTS)/final.def w]
+  puts -nonewline $channel [string replace $text [expr {$start + 1}] [expr {$end + 15}]]
+  close $channel
+}
+
+# Timing on extracted wires
+extract_for_timing $rules
+report_step 7_eco
+report_summary
