@@ -55,6 +55,8 @@ set_output_delay {*}$group0 -min 0 [get_ports {scan_out[*]}]
 # chain runs from group 0 into a later group (chains go tile first, then top). The lanes, credits and
 # tile resets that a group 0 edge launches into a later group's flops are therefore never captured in
 # this mode. Their setup would compare a capture edge only 1 to 3 ns later, across trees of different
-# depth, and their hold the edge before it. The paths from later groups into group 0, which include
-# every chain's step from tile to top segment, keep both checks.
-set_false_path -from [get_clocks scan_clk0] -to [get_clocks {scan_clk1 scan_clk2 scan_clk3}]
+# depth, and their hold the edge before it. They keep a bound of one shift period, with the clock
+# trees left out, and no hold check. The paths from later groups into group 0, which include every
+# chain's step from tile to top segment, keep both checks.
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks scan_clk0] -to [get_clocks {scan_clk1 scan_clk2 scan_clk3}]
+set_false_path -hold -from [get_clocks scan_clk0] -to [get_clocks {scan_clk1 scan_clk2 scan_clk3}]
