@@ -9,9 +9,22 @@ proc report_routed_checks {file} {
   set block [ord::get_db_block]
   set lines {}
 
+  # The timer lists an endpoint reached only from an unclocked input as
+  # unconstrained, even where a set_max_delay bounds it (the reset
+  # synchronizers' first stages), so such endpoints count only without a
+  # finite slack.
   with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
   set endpoints 0
-  regexp {There (?:is|are) (\d+) unconstrained endpoint} $text -> endpoints
+  foreach {line name} [regexp -all -inline -line {^\s+(\S+)$} $text] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    set slack [expr {$pin eq "" ? "" : [get_property $pin slack_max]}]
+    if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e20} {
+      incr endpoints
+    }
+  }
   lappend lines [format "%-24s %d" "unconstrained endpoints" $endpoints]
 
   set unconnected 0

@@ -37,11 +37,12 @@ proc report_step {stage} {
 extract_for_timing $rules
 report_step 7_eco_start
 
-# Late ends
-# Rounds of repair on extracted wires, each routed and kept only if it
-# gains. Near the end, late nets that go round are shortened and the
-# clocks of late registers moved.
-repair_routed_closing 5 $rules
+# Router violations
+# The routing stage ends with its last repair round's wires, which may
+# still break rules over the SRAM pairs. The router goes on from them.
+# Further rounds of timing repair here were undone one after another,
+# each leaving over 2,000 violations, so none is made.
+detailed_route -output_drc $::env(RESULTS)/7_eco_route_drc.rpt
 
 # Antennas
 check_antennas -report_file $::env(RESULTS)/7_eco_antenna.rpt
