@@ -109,3 +109,84 @@ Area is standard-cell area without the SRAMs and tiles.
      - 48 (bump ports)
      - 30,276
      - 005-top-cts-route
+   * - first sign-off of the routed top (run 005's layout)
+     - bfe
+     - sign-off, stopped after timing
+     - -138 (func SS)
+     - n/a
+     - -8.6 (func FF)
+     - n/a
+     - n/a
+     - n/a
+     - 006-top-first-signoff
+   * - 7a, bump pins on their straps
+     - bfe
+     - routed
+     - -81.0
+     - -4,911
+     - +5.6
+     - 0
+     - 1
+     - n/a
+     - 007-top-closing
+   * - 7b, DR12 lane layers before placement
+     - bfe
+     - global route, ideal clocks
+     - -395.3
+     - -30,957
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 007-top-closing
+   * - 7c, no slew repair on global routes
+     - bfe
+     - global route and repair
+     - -88.1
+     - -6,267
+     - +0.9
+     - 0
+     - n/a
+     - n/a
+     - 007-top-closing
+   * - 7d, as 7c with a track rule for late nets
+     - bfe
+     - detailed route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 128
+     - n/a
+     - 007-top-closing
+   * - 7g, SRAM write registers, 10 um bump mesh, without slew repair on
+       global routes
+     - bfe
+     - routed
+     - -373.3
+     - -51,324
+     - +5.4
+     - 0
+     - 301
+     - n/a
+     - 007-top-closing
+   * - 7e, 7f, port buffers
+     - bfe
+     - global route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 9 and 5 edges
+     - n/a
+     - n/a
+     - 007-top-closing
+   * - 7, as 7g with slew repair on global routes (make flow)
+     - bfe
+     - routed, ECO, GDS
+     - -198.0
+     - -52,960
+     - +5.6
+     - 0
+     - 34
+     - 32,719
+     - 007-top-closing, 008-top-signoff
