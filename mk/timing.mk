@@ -43,13 +43,18 @@ spef-bfe: eco-bfe
 # SPEF of its corner. A report is deleted before its session runs, so that a
 # session that fails leaves none behind.
 # $(1) corner
-flat_inputs = $(BFE)/final.v $(PLANE)/final.v $(BFE)/final_$(1).spef $(PLANE)/final_$(1).spef \
+# The parasitics may come from elsewhere, such as a sign-off run's
+# parasitics/SS.spef, where the own extraction can't run:
+# FLAT_SPEF_bfe_slow, FLAT_SPEF_plane_fast and so on. $(1) level, $(2) corner
+flat_spef = $(or $(FLAT_SPEF_$(1)_$(2)),$(BUILD)/$(1)/final_$(2).spef)
+flat_spef_targets = $(if $(FLAT_SPEF_plane_slow),,spef-plane) $(if $(FLAT_SPEF_bfe_slow),,spef-bfe)
+flat_inputs = $(BFE)/final.v $(PLANE)/final.v $(call flat_spef,bfe,$(1)) $(call flat_spef,plane,$(1)) \
   $(SRAM_LIB) $(TIMING_SCRIPTS)/read_flat.tcl /opt/signoff/sdc.tcl
 flat_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
 # $(1) corner, $(2) constraints, $(3) report
 flat_env = TIMING_CORNER=$(1) SDC_FILE=$(2) TIMING_REPORT=$(3) \
   TOP_NETLIST=$(BFE)/final.v TILE_NETLIST=$(PLANE)/final.v \
-  TOP_SPEF=$(BFE)/final_$(1).spef TILE_SPEF=$(PLANE)/final_$(1).spef
+  TOP_SPEF=$(call flat_spef,bfe,$(1)) TILE_SPEF=$(call flat_spef,plane,$(1))
 
 $(FLAT_RUNS): flat-timing-%:
 	$(call stage,$(TIMING_DIR)/flat_timing_$*.sha1, \
@@ -73,7 +78,7 @@ $(SKEW_RUNS): shift-skew-%:
 	  $(call PNR_RUN,$(TIMING_SCRIPTS)/shift_skew.tcl,$(TIMING_DIR)/shift_skew_$*.log))
 
 # Every session runs, one at a time, and the summary judges them all
-flat-timing: spef-plane spef-bfe
+flat-timing: $(flat_spef_targets)
 	@mkdir -p $(TIMING_DIR)
 	@status=0; \
 	for run in $(FLAT_RUNS); do \
@@ -85,7 +90,7 @@ flat-timing: spef-plane spef-bfe
 	  || status=1; \
 	exit $$status
 
-shift-skew: spef-plane spef-bfe
+shift-skew: $(flat_spef_targets)
 	@mkdir -p $(TIMING_DIR)
 	@status=0; \
 	for run in $(SKEW_RUNS); do \
