@@ -30,8 +30,8 @@ First review
        that pass a plane saturation run.
      - Plane bench saturation runs at depths 6, 12 and 16, with an ideal
        sender and with the sprayer's grant rule: 539 at depth 16 under the
-       grant rule, 511 at depth 6 (out). Top workload run: 994 on the
-       worst port, but 968 to 994 on other seeds (open).
+       grant rule, 511 at depth 6 (out). Top workload run: 990 on the worst
+       port with the bench's seed, 990 to 1000 on seeds 1 to 8.
    * - DR2
      - high
      - An injected drop takes a credit that nothing returns. After 32 drops
@@ -57,8 +57,8 @@ First review
        to 640 egress wires at the middle of the strip.
      - South band of about 42 um, SRAMs flush south, a clear channel of about
        14 um above them. Outline about 750 x 150 um.
-     - The router's congestion check at placement says the top will route
-       (worst 128%). Global route not run yet.
+     - Global route of the top without overflow (run 7). Detailed routing
+       leaves violations over the SRAM pairs (run 7, open).
    * - DR5
      - medium
      - All SRAM pins are on the 28 um west edge, so four SRAMs in a row hide
@@ -73,7 +73,8 @@ First review
        reset synchronizers are scan flops, and the reset ports are held
        released in test modes.
      - Shift-mode constraints pass the early sign-off at both levels.
-       Timing with a tree and the scan shift simulation are not run yet.
+       Shift-mode sign-off timing of the routed top (run 008) and the scan
+       shift simulation through all 16 chains of the routed netlists.
    * - DR7
      - high
      - A core reset alone in mid-cell or mid-stream loses credits or sends a
@@ -88,8 +89,9 @@ First review
        as cells.
      - A BIST start closes admission for its port and waits for all 32
        credits. Admission reopens when the test is done.
-     - Bench bist run under saturated traffic: passes. BIST simulation on
-       the final netlist with a faulty SRAM model: not run yet.
+     - Bench bist run under saturated traffic, on all eight ports: passes.
+       BIST simulation on the routed netlist, with good SRAM models and with
+       a stuck-bit model that must fail.
    * - DR9
      - medium
      - A core reset during a cfg read acknowledges with cleared data, and the
@@ -103,22 +105,27 @@ First review
        against the top's share of 1.6%.
      - Split of 0.5% to the tile and 1.9% to the top. Straps sized from a
        south-row bump, each bump fed at several points under its pad.
-     - Sign-off IR at both levels and the shift-mode IR script (not run
-       yet).
+     - Sign-off IR at both levels and the project's IR script in shift and
+       functional mode at 1.25 times power with both levels' drops added.
+       The first top grid read 8.3%; the 10 um mesh with pads followed
+       (runs 007, 008).
    * - DR11
      - medium
      - About five hold buffers on each of 2,496 SRAM inputs would take about
        14% of the top's cell area against the 7% target.
      - SRAM clock pins on the register tree, wmask tied (see also R4 below
        for the sign of the offset).
-     - Hold-buffer area script after routing (not run yet).
+     - Targets script on the routed layouts: hold buffers under 7% of cell
+       area at both levels (run 008).
    * - DR12
      - medium
      - A 650 um lane on M2 takes about 610 ps against about 460 ps left in
        the cycle.
      - Lanes over about 450 um on M6, the rest on M4, M2 for local nets.
-     - Placed setup at SS: the top's lane paths meet (worst end +14.5
-       ps).
+     - Placed setup at SS: the lane paths meet. The lane rule as planned
+       (M4 below four tiles) lost 300 ps at global route, because the
+       egress lanes cross the SRAM pairs, which block M1 to M4 (run 7b).
+       Only lanes still over 450 um after placement take M6.
 
 Second review
 -------------
@@ -141,8 +148,8 @@ Second review
      - Per-destination requests: ing_req has one bit for each ingress port
        and destination, and the grant returns the destination (gnt_dest).
        The sprayer picks round robin among destinations with a credit.
-     - Top workload run: 994 with the bench's seed; other seeds give 968
-       to 994, so the margin is still open.
+     - Top workload run: 990 on the worst port with the bench's seed, 990
+       to 1000 on seeds 1 to 8, and 999.9 to 1000 over 200,000 cycles.
    * - R2
      - high
      - A timeout while the expected cell's header has arrived but its data
@@ -169,8 +176,9 @@ Second review
      - The SRAM clock pins are clocked earlier than the registers that drive
        them, by the hold shortfall at the fast corner, and the write inputs'
        setup is timed with that earliness in.
-     - Fast-corner hold at the top and the hold-buffer area script (the
-       clock tree is not built yet).
+     - The top's clock tree report: each SRAM 10 to 32 ps ahead of its
+       drivers at FF. Fast-corner hold of the routed top (run 008) and the
+       hold-buffer area in the targets script.
    * - R5
      - medium
      - The plane saturation run had a perfect sender, while the sprayer
@@ -207,6 +215,12 @@ Found later
      - The top synthesizes to 126,617 cells against a planned 35,000 and a
        ceiling of 70,000 (sign-off allows 1.5 times that). The reorder ports
        take about 75,000 of it.
-     - None yet. Sign-off's size check will fail, and a level of this size
-       is near what sign-off can run on the machine.
-     - Trial synthesis record.
+     - Kept for the first full pass. The count is the function as planned
+       (per reorder port about 3,100 registers: three 64-bit staging words
+       for each of eight plane inputs, 32 slot tags, release timers), with
+       about one inverter for every second register, because the kit's scan
+       flops have only an inverted output. A smaller top needs a different
+       reorder architecture (beats staged in the SRAMs), which would go
+       through this review first. Sign-off's size check stays open.
+     - Sign-off size check (open). The top's layout checks ran on the
+       routed top (equivalence, RTL match and LVS passed).
