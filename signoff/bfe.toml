@@ -66,6 +66,14 @@ from = ["u_cfg_bridge.core_rdata_hold"]
 to = ["u_cfg_bridge.cfg_rdata_q"]
 reason = "read data held by the core from before the acknowledge level rises; the cfg side loads it on the synchronized acknowledge"
 
+# Shift-mode paths between groups
+[[crossing]]
+scheme = "other"
+from = ["g_port[*].u_spray.g_lane[*].u_lane.lane_out", "u_plane*.lane_credit", "u_plane*.lane_out", "rst_pipe_tile_q2"]
+to = ["u_plane*.lane_in", "g_port[*].u_spray.lane_credit_q", "g_port[*].u_reorder.lane_q", "u_plane*.rst_n"]
+modes = ["shift"]
+reason = "functional lanes, credits and tile resets between shift groups; in shift every scan flop takes its scan input, so no flop captures them, and the scan simulation shifts every chain with the staggered clocks"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
