@@ -68,7 +68,11 @@ foreach name [split $annotation \n] {
     continue
   }
   incr unannotated
+  # A driver is a cell pin or an input port; an unread input has no load
   set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $name]
+  }
   if {$driver eq ""} {
     lappend loaded $name
     continue
