@@ -95,17 +95,3 @@ proc congested_nets {report} {
 proc repair_design_all_ports {} {
   repair_design -case_ports
 }
-
-# Long late nets get a rule that keeps their neighbouring tracks free
-# during setup repair on global routes, where that gains time
-proc set_late_net_rule {} {
-  set_opt_config -wide_late_nets 1
-}
-
-# Last rounds on a routed database: as repair_routed, and where a miss is
-# narrow at the end, late nets that go round are shortened and the clocks
-# of late registers moved
-proc repair_routed_closing {hold_margin rules} {
-  repair_routed_timing -hold_margin $hold_margin -all_gains \
-    -extract_args [list -exact -ext_model_file $rules]
-}
