@@ -285,3 +285,8 @@ the Liberty views carry the SRAM timing under twice the usual derate.
 The scan shift simulation through every chain, the BIST simulation on the
 final netlist and the IR reports of each mode are part of the hand-over, and
 their status stands in the README's table.
+
+The top's SPEF is not in its hand-off folder yet: the flow's extraction keeps
+no parasitics while the routed top has connection faults (the router's
+unclosed violations over the SRAM pairs), so ``make handoff-bfe`` stops
+there. Its abstract and timing views are written (``make views-bfe``).
