@@ -135,3 +135,13 @@ timing-selftest:
 	grep -q '^FAIL shift_skew_bfe_group0_slow' $(SELFTEST_DIR)/shift_skew.log
 	grep -q '^OPEN shift_skew_bfe_group0_fast' $(SELFTEST_DIR)/shift_skew.log
 	grep -q '^PASS shift_skew_bfe_group1_slow' $(SELFTEST_DIR)/shift_skew.log
+
+# Trial of several modes in one layout session (runs/009): read-only on the
+# top's clock-tree database
+TRIAL_DIR = $(BUILD)/trials
+.PHONY: trial-modes
+trial-modes:
+	@mkdir -p $(TRIAL_DIR)
+	$(bfe_env) TRIAL_REPORT=$(TRIAL_DIR)/modes.rpt \
+	  $(call PNR_RUN,$(FLOW_DIR)/trials/modes.tcl,$(TRIAL_DIR)/modes.log)
+	@cat $(TRIAL_DIR)/modes.rpt
