@@ -189,4 +189,4 @@ Area is standard-cell area without the SRAMs and tiles.
      - 0
      - 34
      - 32,719
-     - 007-top-closing, 008-top-signoff
+     - 007-top-closing, 008-top-signoff, 009-top-full-signoff

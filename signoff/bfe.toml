@@ -1,6 +1,10 @@
 include = "signoff/bfe.limits.toml"
 design = "design.json"
 
+# The constraint audits of the top run one job each and took over an hour
+# a mode at 215,531 cells (run 009), past the command's time-out
+patience = 3
+
 # The tester drives the four scan clocks from one source, 1 ns apart
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
