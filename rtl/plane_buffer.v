@@ -22,18 +22,6 @@ module plane_buffer #(
   output reg         credit
 );
 
-`ifndef SYNTHESIS
-  // The assertions hold from the first reset on. Before it the state is what
-  // power-up left, and in a netlist simulation of the top the reset pipeline
-  // that drives rst_n may start high, so none is checked until rst_n has been
-  // low once.
-  reg  reset_seen = 1'b0;
-  always @(posedge clk) if (rst_n === 1'b0) reset_seen <= 1'b1;
-  wire checks_off = (rst_n !== 1'b1) || !reset_seen;
-`else
-  wire checks_off = 1'b1;
-`endif
-
   localparam COUNT_W = $clog2(BUF_DEPTH + 1);
   localparam [COUNT_W-1:0] FULL = BUF_DEPTH[COUNT_W-1:0];
   localparam [COUNT_W-1:0] ONE = 1;
@@ -134,11 +122,21 @@ module plane_buffer #(
     end
   end
 
+`ifndef SYNTHESIS
+  // The assertions hold from the first reset on. Before it the state is what
+  // power-up left, and in a netlist simulation of the top the reset pipeline
+  // that drives rst_n may start high, so none is checked until rst_n has been
+  // low once.
+  reg  reset_seen = 1'b0;
+  always @(posedge clk) if (rst_n === 1'b0) reset_seen <= 1'b1;
+  wire checks_off = (rst_n !== 1'b1) || !reset_seen;
+
   // Credit discipline upstream
   overflow : assert property (@(posedge clk) disable iff (checks_off) !(push && count == FULL));
   pop_valid : assert property (@(posedge clk) disable iff (checks_off) !(pop && !front_valid));
   front_count : assert property (@(posedge clk) disable iff (checks_off) front_valid == (count != 0));
   front_copy : assert property (@(posedge clk) disable iff (checks_off)
     !front_valid || front_ctrl == {front_beat[17:16], front_beat[2:0]});
+`endif
 
 endmodule

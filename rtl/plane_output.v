@@ -25,18 +25,6 @@ module plane_output #(
   output wire [19:0]          lane_out
 );
 
-`ifndef SYNTHESIS
-  // The assertions hold from the first reset on. Before it the state is what
-  // power-up left, and in a netlist simulation of the top the reset pipeline
-  // that drives rst_n may start high, so none is checked until rst_n has been
-  // low once.
-  reg  reset_seen = 1'b0;
-  always @(posedge clk) if (rst_n === 1'b0) reset_seen <= 1'b1;
-  wire checks_off = (rst_n !== 1'b1) || !reset_seen;
-`else
-  wire checks_off = 1'b1;
-`endif
-
   reg              held;
   reg [INPUTS-1:0] owner;
   reg [INPUTS-1:0] turn_mask;
@@ -128,16 +116,30 @@ module plane_output #(
       end
 
       assign credit_ok = count_ok;
-
-      credit_limit : assert property (@(posedge clk) disable iff (checks_off) count <= FULL);
-      credit_flag : assert property (@(posedge clk) disable iff (checks_off) count_ok == (count != 0));
     end else begin : g_free
       assign credit_ok = 1'b1;
+    end
+  endgenerate
+
+`ifndef SYNTHESIS
+  // The assertions hold from the first reset on. Before it the state is what
+  // power-up left, and in a netlist simulation of the top the reset pipeline
+  // that drives rst_n may start high, so none is checked until rst_n has been
+  // low once.
+  reg  reset_seen = 1'b0;
+  always @(posedge clk) if (rst_n === 1'b0) reset_seen <= 1'b1;
+  wire checks_off = (rst_n !== 1'b1) || !reset_seen;
+
+  generate
+    if (CREDIT) begin : g_credit_checks
+      credit_limit : assert property (@(posedge clk) disable iff (checks_off) g_credit.count <= g_credit.FULL);
+      credit_flag : assert property (@(posedge clk) disable iff (checks_off) g_credit.count_ok == (g_credit.count != 0));
     end
   endgenerate
 
   hold_owner : assert property (@(posedge clk) disable iff (checks_off)
     !held || (owner != 0 && (owner & (owner - 1'b1)) == 0));
   body_only : assert property (@(posedge clk) disable iff (checks_off) !held || (head_req & owner) == 0);
+`endif
 
 endmodule

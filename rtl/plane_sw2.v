@@ -23,18 +23,6 @@ module plane_sw2 #(
   output wire [39:0] lane_out
 );
 
-`ifndef SYNTHESIS
-  // The assertions hold from the first reset on. Before it the state is what
-  // power-up left, and in a netlist simulation of the top the reset pipeline
-  // that drives rst_n may start high, so none is checked until rst_n has been
-  // low once.
-  reg  reset_seen = 1'b0;
-  always @(posedge clk) if (rst_n === 1'b0) reset_seen <= 1'b1;
-  wire checks_off = (rst_n !== 1'b1) || !reset_seen;
-`else
-  wire checks_off = 1'b1;
-`endif
-
   wire [1:0]  front_valid;
   wire [37:0] front_beat;
   wire [1:0]  front_head;
@@ -145,6 +133,16 @@ module plane_sw2 #(
 
   assign pop = grant0 | grant1;
 
+`ifndef SYNTHESIS
+  // The assertions hold from the first reset on. Before it the state is what
+  // power-up left, and in a netlist simulation of the top the reset pipeline
+  // that drives rst_n may start high, so none is checked until rst_n has been
+  // low once.
+  reg  reset_seen = 1'b0;
+  always @(posedge clk) if (rst_n === 1'b0) reset_seen <= 1'b1;
+  wire checks_off = (rst_n !== 1'b1) || !reset_seen;
+
   single_output : assert property (@(posedge clk) disable iff (checks_off) (grant0 & grant1) == 2'b00);
+`endif
 
 endmodule
