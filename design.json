@@ -104,7 +104,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=reset_sweep",
-      "+test=both_reset"
+      "+test=both_reset",
+      "+test=plane_order +plane=5"
     ]
   },
   "spec": "doc/spec.rst",

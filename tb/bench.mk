@@ -1,4 +1,5 @@
-# Top-level testbench: build with Verilator, then every run with its plusargs
+# Top-level testbench: build with Verilator, then every run with its plusargs,
+# which are joined by commas within one run
 
 BFE_TB_DIR    := build/h_tb_top
 BFE_TB_BIN    := $(BFE_TB_DIR)/obj/Vbfe_tb
@@ -16,7 +17,8 @@ BFE_TB_RUNS := \
   +test=core_reset \
   +test=cfg_reset \
   +test=reset_sweep \
-  +test=both_reset
+  +test=both_reset \
+  +test=plane_order,+plane=5
 
 BFE_TB_SOURCES := tb/bfe_tb.sv
 BFE_TB_DEPENDS := $(BFE_TB_SOURCES) tb/bfe_tb_checks.sv $(wildcard tb/bfe_tb_*.svh) model/bfe_model.sv
@@ -36,11 +38,11 @@ $(BFE_TB_BIN): $(BFE_TB_DEPENDS) $(BFE_TB_RTL) rtl/bfe_defs.vh $(BFE_TB_MODELS)
 bench: $(BFE_TB_BIN)
 	@passed=0; failed=0; \
 	for run in $(BFE_TB_RUNS); do \
-	  name=$${run#+test=}; \
+	  name=$$(echo $${run#+test=} | tr -d + | tr , _); \
 	  log=$(BFE_TB_DIR)/$$name.log; \
 	  start=$$(date +%s.%N); \
 	  code=0; \
-	  $(BFE_TB_BIN) $$run +period_ns=$(BFE_TB_PERIOD) > $$log 2>&1 || code=$$?; \
+	  $(BFE_TB_BIN) $$(echo $$run | tr , ' ') +period_ns=$(BFE_TB_PERIOD) > $$log 2>&1 || code=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$( (grep -v '^- ' $$log || true) | tail -n 1); \
 	  if [ $$code = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \

@@ -533,6 +533,142 @@
     foreach (bist_runs[d])
       if (bist_runs[d] != (d == d1 ? 2 : 1))
         fail($sformatf("port %0d: %0d BIST runs timed", d, bist_runs[d]));
+
+    // The runs below wait on purpose before their next grant, which the timing thread would take for a slow BIST
+    disable fork;
+    drain();
+    bist_state_sweep();
+  endtask
+
+  // BIST_STATE across the end of a test, on every port at once. Each port keeps
+  // one cell behind held egress credits while its BIST waits, and the credits
+  // come back in a cycle of our choice, so the March starts at the same point of
+  // every trial. A read raised a chosen number of cycles after that release then
+  // samples every port at a known point. We bisect on that offset down to the
+  // step from running to done, which must not show a cycle with no state bit.
+  task automatic bist_state_sweep();
+    int        offsets[$];
+    int        issued[$];
+    bit [31:0] states[$];
+    int        running_until = -1;
+    int        done_from     = -1;
+
+    for (int offset = 200; offset <= 1460; offset += 180) offsets.push_back(offset);
+    bist_state_trial(offsets, issued, states);
+    foreach (states[i]) begin
+      if (states[i][23:16] == 8'hFF) begin
+        if (done_from < 0) done_from = issued[i];
+      end else if (done_from >= 0) begin
+        fail($sformatf("BIST_STATE 0x%08h %0d cycles after the release, after all ports showed done", states[i], issued[i]));
+      end else begin
+        running_until = issued[i];
+      end
+    end
+    if (running_until < 0 || done_from < 0) begin
+      fail($sformatf("BIST_STATE reads from %0d to %0d cycles after the release never saw the end of the test",
+                     issued[0], issued[$]));
+      return;
+    end
+
+    while (done_from - running_until > 1) begin
+      int middle = (running_until + done_from) / 2;
+      int probe[$] = {middle};
+      bist_state_trial(probe, issued, states);
+      if (issued[0] != middle) begin
+        fail($sformatf("bench: BIST_STATE read raised %0d cycles after the release, planned %0d", issued[0], middle));
+        return;
+      end
+      if (states[0][23:16] == 8'hFF) done_from = middle;
+      else running_until = middle;
+    end
+    $display("BIST_STATE: still running %0d cycles after the release, done on every port from %0d", running_until, done_from);
+  endtask
+
+  // Port d's three state bits, exactly one of which is set once a test has started
+  function automatic void bist_state_check(bit [31:0] data, int offset);
+    for (int d = 0; d < PORTS; d++) begin
+      bit [2:0] bits = {data[16 + d], data[8 + d], data[d]};
+      if (!(bits inside {3'b001, 3'b010, 3'b100}))
+        fail($sformatf("port %0d: BIST_STATE 0x%08h shows %03b %0d cycles after the release", d, data, bits, offset));
+    end
+  endfunction
+
+  // Core cycle count at a time between clock edges. The half period is
+  // rounded to the 1 ps time precision, so we count with the rounded value.
+  function automatic longint core_cycle_at(realtime t);
+    real half = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    return longint'($floor(t / (2.0 * half) + 0.5));
+  endfunction
+
+  // One BIST on every port, with BIST_STATE read at the given offsets from the credit
+  // release. The offsets issued are those of the cfg_clk edges that raise the reads.
+  task automatic bist_state_trial(int offsets[$], ref int issued[$], ref bit [31:0] states[$]);
+    realtime   plan_time;
+    longint    release_cycle;
+    bit [31:0] data;
+    int        n;
+
+    issued.delete();
+    states.delete();
+
+    // Four cells use up each port's egress credits and the fifth waits in the core
+    egress.hold = 8'hFF;
+    for (int d = 0; d < PORTS; d++) ingress.push(random.below(PORTS), d, 5);
+    n = 0;
+    while ((ingress.queued() > 0 || ingress.busy_lanes() > 0 || model.outstanding() != PORTS) && n < 3000) begin
+      @(posedge core_clk);
+      n++;
+    end
+    if (n >= 3000) fail($sformatf("BIST trial: %0d cells in the core, not one a port", model.outstanding()));
+    cycles(40);
+    cfg_write(A_BIST_START, 8'hFF);
+    cfg_read(A_BIST_STATE, data);
+    if (data[7:0] != 8'hFF) fail($sformatf("BIST_STATE 0x%08h while every port has a cell held back", data));
+
+    // Release so that the first read is raised exactly offsets[0] cycles later
+    @(negedge cfg_clk);
+    plan_time = $realtime;
+    if (core_cycle_at(plan_time) != core_cycle) begin
+      fail($sformatf("bench: core cycle %0d at %0t, counted %0d", core_cycle_at(plan_time), plan_time, core_cycle));
+      return;
+    end
+    n = 2;
+    while (core_cycle_at(plan_time + 10.0 * n) - offsets[0] <= core_cycle + 2) n++;
+    release_cycle = core_cycle_at(plan_time + 10.0 * n) - offsets[0];
+
+    fork
+      begin
+        while (core_cycle < release_cycle) @(negedge core_clk);
+        egress.hold = 0;
+      end
+      foreach (offsets[i]) begin
+        longint issue;
+        // The read goes out at the first falling cfg_clk edge after the call
+        while (core_cycle_at($realtime + 10.0) < release_cycle + offsets[i]) @(negedge cfg_clk);
+        fork
+          cfg_read(A_BIST_STATE, data);
+          begin
+            @(cfg_req_raised);
+            issue = core_cycle;
+          end
+        join
+        issued.push_back(int'(issue - release_cycle));
+        states.push_back(data);
+        bist_state_check(data, int'(issue - release_cycle));
+      end
+    join
+
+    // Every port finishes, passes and opens again
+    n = 0;
+    do begin
+      cfg_read(A_BIST_STATE, data);
+      bist_state_check(data, -1);
+      n++;
+    end while (data[23:16] != 8'hFF && n < 30);
+    if (data[23:16] != 8'hFF) fail($sformatf("BIST trial: not done on every port, BIST_STATE 0x%08h", data));
+    cfg_read(A_BIST_FAIL, data);
+    if (data != 0) fail($sformatf("BIST_FAIL 0x%08h", data));
+    drain();
   endtask
 
   // A port is tested from its last credit back until admission reopens: 640
@@ -604,6 +740,68 @@
       end
       if (model.grants_for[d] == start) fail($sformatf("port %0d: no grant within 300 cycles of its BIST done", d));
     end
+  endtask
+
+  // Round robin inside one plane, the only one enabled. Plane output pair 2j,
+  // 2j+1 hangs off output j of both middle elements. A cell from each port of
+  // stage-1 element a, one to each output of the pair, passes both middle
+  // elements, so each output j last served input a. Then a port of element a and
+  // a port of a higher element b send one cell each to the pair, granted in the
+  // same cycle. Where the two heads meet at one middle element, b is next in turn
+  // and its cell must come out first, a cell time ahead of a's.
+  task automatic test_plane_order();
+    int k;
+    int paired = 0;
+    int met    = 0;
+
+    if (!$value$plusargs("plane=%d", k)) k = random.below(PLANES);
+    cfg_write(A_PLANE_EN, 8'(1 << k));
+    for (int j = 0; j < 4; j++)
+      for (int trial = 0; trial < 10; trial++) begin
+        int      a    = random.below(3);
+        int      b    = a + 1 + random.below(3 - a);
+        int      flip = random.below(2);
+        bfe_cell cell_a;
+        bfe_cell cell_b;
+        longint  out_a;
+        longint  out_b;
+
+        send_pair(2 * a, 2 * j + flip, 2 * a + 1, 2 * j + 1 - flip, cell_a, cell_b, out_a, out_b);
+        cycles(10);
+        send_pair(2 * a + random.below(2), 2 * j + flip, 2 * b + random.below(2), 2 * j + 1 - flip,
+                  cell_a, cell_b, out_a, out_b);
+        if (cell_a.grant_cycle != cell_b.grant_cycle) continue;
+        paired++;
+        if (out_b > out_a + BEATS / 2)
+          fail($sformatf("plane %0d: cell of port %0d (element %0d) out %0d cycles before that of port %0d (element %0d), whose element had the turn",
+                         k, cell_a.src, a, out_b - out_a, cell_b.src, b));
+        if (out_a > out_b + BEATS / 2) met++;
+        cycles(10);
+      end
+    $display("plane %0d: %0d pairs granted together, %0d met at a middle element", k, paired, met);
+    if (met == 0) fail($sformatf("plane %0d: no two heads met at a middle element in %0d pairs", k, paired));
+    cfg_write(A_PLANE_EN, 8'hFF);
+  endtask
+
+  // One cell from each of two ports, queued in the same cycle, and the cycles they left
+  task automatic send_pair(int src0, int dest0, int src1, int dest1, output bfe_cell cell0, output bfe_cell cell1,
+                           output longint out0, output longint out1);
+    int n = 0;
+    @(negedge core_clk);
+    cell0 = model.new_cell(src0, dest0);
+    cell1 = model.new_cell(src1, dest1);
+    ingress.voq[src0][dest0].push_back(cell0);
+    ingress.voq[src1][dest1].push_back(cell1);
+    out0 = 0;
+    out1 = 0;
+    while ((out0 == 0 || out1 == 0) && n < 500) begin
+      @(posedge core_clk);
+      #0;
+      if (out0 == 0 && !model.cells.exists(cell0.id)) out0 = core_cycle;
+      if (out1 == 0 && !model.cells.exists(cell1.id)) out1 = core_cycle;
+      n++;
+    end
+    if (out0 == 0 || out1 == 0) fail($sformatf("cells %0d->%0d and %0d->%0d not out within 500 cycles", src0, dest0, src1, dest1));
   endtask
 
   // Wait for a moment with cells half sent at both ends
@@ -803,7 +1001,8 @@
     egress  = new(model, seed + 2);
     random  = new(seed + 3);
     case (test_name)
-      "workload", "bist", "core_reset", "cfg_reset", "both_reset": watchdog_cycles = 10000;
+      "workload", "core_reset", "cfg_reset", "both_reset":         watchdog_cycles = 10000;
+      "bist":                                                      watchdog_cycles = 28000;
       "single_flow":                                               watchdog_cycles = 12000;
       "errors":                                                    watchdog_cycles = 14000;
       "planes", "reset_sweep":                                     watchdog_cycles = 16000;
@@ -833,6 +1032,7 @@
       "errors":      test_errors();
       "planes":      test_planes();
       "bist":        test_bist();
+      "plane_order": test_plane_order();
       "core_reset":  test_core_reset();
       "cfg_reset":   test_cfg_reset();
       "reset_sweep": test_reset_sweep();
