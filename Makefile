@@ -169,6 +169,9 @@ BFE_RTL := $(filter-out $(PLANE_ONLY),$(wildcard rtl/*.v)) rtl/bfe_defs.vh
 BFE_MACRO_LEFS := $(SRAM_LEF) $(PLANE)/plane.lef
 BFE_MACRO_LIBS := $(SRAM_LIB) $(PLANE)/plane_slow.lib
 
+# Every layout stage of the top also reads its shared settings
+BFE_COMMON := $(LAYOUT_COMMON) $(FLOW_DIR)/bfe/common.tcl
+
 bfe_env = RESULTS=$(BFE) DESIGN=bfe SDC_FILE=$(BFE_SDC) PLANE_RESULTS=$(PLANE)
 
 .PHONY: synth-bfe floorplan-bfe pdn-bfe place-bfe
@@ -204,7 +207,7 @@ pdn-bfe: floorplan-bfe
 place-bfe: pdn-bfe
 	$(call stage,$(BFE)/4_place.sha1, \
 	  $(BFE)/3_pdn.odb $(BFE_MACRO_LIBS) $(BFE_SDC_FILES) $(FLOW_DIR)/bfe/place.tcl \
-	  $(FLOW_DIR)/scan_stitch.tcl $(PLANE)/scan_chains.txt $(LAYOUT_COMMON), \
+	  $(FLOW_DIR)/scan_stitch.tcl $(PLANE)/scan_chains.txt $(BFE_COMMON), \
 	  $(SLOW_LIBS) $(DONT_USE), \
 	  $(BFE)/4_place.odb $(BFE)/4_place.def $(BFE)/scan_chains.txt, \
 	  $(bfe_env) $(call PNR_RUN,$(FLOW_DIR)/bfe/place.tcl,$(BFE)/4_place.log))
@@ -212,12 +215,12 @@ place-bfe: pdn-bfe
 # Clock tree, balanced against the tiles' views, with setup and hold repaired
 BFE_VIEWS := $(SRAM_LIB) $(PLANE)/plane_slow.lib $(PLANE)/plane_fast.lib $(PLANE)/plane_typ.lib
 
-.PHONY: cts-bfe route-bfe eco-bfe
+.PHONY: cts-bfe route-bfe test-ends-bfe eco-bfe
 
 cts-bfe: place-bfe
 	$(call stage,$(BFE)/5_cts.sha1, \
 	  $(BFE)/4_place.odb $(BFE_MACRO_LEFS) $(BFE_VIEWS) $(BFE_SDC_FILES) $(FLOW_DIR)/bfe/cts.tcl \
-	  $(LAYOUT_COMMON), \
+	  $(BFE_COMMON), \
 	  $(SLOW_LIBS) $(FAST_LIBS) $(TYP_LIBS) $(DONT_USE), \
 	  $(BFE)/5_cts.odb, \
 	  $(bfe_env) $(call PNR_RUN,$(FLOW_DIR)/bfe/cts.tcl,$(BFE)/5_cts.log))
@@ -227,20 +230,35 @@ cts-bfe: place-bfe
 route-bfe: cts-bfe
 	$(call stage,$(BFE)/6_route.sha1, \
 	  $(BFE)/5_cts.odb $(BFE_MACRO_LEFS) $(BFE_VIEWS) $(PLANE)/final.gds $(BFE_SDC_FILES) \
-	  $(FLOW_DIR)/bfe/route.tcl $(LAYOUT_COMMON), \
+	  $(FLOW_DIR)/bfe/route.tcl $(BFE_COMMON), \
 	  $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE) $(CELL_GDS), \
 	  $(BFE)/6_route.odb, \
 	  $(bfe_env) $(call PNR_RUN,$(FLOW_DIR)/bfe/route.tcl,$(BFE)/6_route.log))
 
+# Hold ends of the shift and capture modes on the routed database, one
+# session a mode, for the ECO
+TEST_MODES := shift capture
+TEST_ENDS := $(foreach mode,$(TEST_MODES),$(BFE)/7_test_ends_$(mode).txt)
+
+test-ends-bfe: route-bfe
+	$(call stage,$(BFE)/7_test_ends.sha1, \
+	  $(BFE)/6_route.odb $(BFE_MACRO_LEFS) $(BFE_VIEWS) $(BFE_SDC_FILES) \
+	  $(foreach mode,$(TEST_MODES),constraints/bfe/$(mode).sdc) $(FLOW_DIR)/bfe/test_ends.tcl $(LAYOUT_COMMON), \
+	  $(SLOW_LIBS) $(FAST_LIBS), \
+	  $(TEST_ENDS), \
+	  $(foreach mode,$(TEST_MODES),$(bfe_env) TEST_SDC=constraints/bfe/$(mode).sdc \
+	    TEST_ENDS=$(BFE)/7_test_ends_$(mode).txt \
+	    $(call PNR_RUN,$(FLOW_DIR)/bfe/test_ends.tcl,$(BFE)/7_test_ends_$(mode).log) &&) true)
+
 # ECO on the routed database, fill, and the database, netlist and GDS that
 # sign-off reads
-eco-bfe: route-bfe
+eco-bfe: test-ends-bfe
 	$(call stage,$(BFE)/7_eco.sha1, \
-	  $(BFE)/6_route.odb $(BFE_MACRO_LEFS) $(BFE_VIEWS) $(PLANE)/final.gds $(BFE_SDC_FILES) \
-	  $(FLOW_DIR)/bfe/eco.tcl $(LAYOUT_COMMON), \
+	  $(BFE)/6_route.odb $(TEST_ENDS) $(BFE_MACRO_LEFS) $(BFE_VIEWS) $(PLANE)/final.gds $(BFE_SDC_FILES) \
+	  $(FLOW_DIR)/bfe/eco.tcl $(BFE_COMMON), \
 	  $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE) $(CELL_GDS), \
 	  $(BFE)/final.odb $(BFE)/final.def $(BFE)/final.v $(BFE)/final.gds, \
-	  $(bfe_env) $(call PNR_RUN,$(FLOW_DIR)/bfe/eco.tcl,$(BFE)/7_eco.log))
+	  $(bfe_env) TEST_ENDS="$(TEST_ENDS)" $(call PNR_RUN,$(FLOW_DIR)/bfe/eco.tcl,$(BFE)/7_eco.log))
 
 # ---------------------------------------------------------------------------
 # Pictures of the placed layouts

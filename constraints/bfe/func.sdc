@@ -6,7 +6,12 @@ set_clock_uncertainty -setup 20 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # cfg_clk
-create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+# The layout flow sets flow_cfg_period to the core period, since the cfg side runs on core_clk in capture.
+set cfg_period 10000
+if {[info exists ::flow_cfg_period]} {
+  set cfg_period $::flow_cfg_period
+}
+create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
 set_clock_uncertainty -setup 20 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
@@ -46,9 +51,9 @@ set_output_delay {*}$core_side -min 0 [get_ports {scan_out[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # Register port, 40% of cfg_clk
-set_input_delay {*}$cfg_side -max 4000 $cfg_in_ports
+set_input_delay {*}$cfg_side -max [expr {0.4 * $cfg_period}] $cfg_in_ports
 set_input_delay {*}$cfg_side -min 0 $cfg_in_ports
-set_output_delay {*}$cfg_side -max 4000 $cfg_out_ports
+set_output_delay {*}$cfg_side -max [expr {0.4 * $cfg_period}] $cfg_out_ports
 set_output_delay {*}$cfg_side -min 0 $cfg_out_ports
 
 # Crossings between cfg_clk and core_clk

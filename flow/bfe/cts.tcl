@@ -1,6 +1,7 @@
 # Core top clock tree
 
 source $::env(FLOW_DIR)/common/kit.tcl
+source $::env(FLOW_DIR)/bfe/common.tcl
 
 # Slow corner for setup, fast for hold, typical for the clock slew limit.
 # The SRAM has a typical view only, which stands in at every corner.
@@ -26,18 +27,26 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Group clock muxes
-# Groups 1 to 3 clock only their two tiles, so each mux goes to the north
-# edge of the tile row between the clock pins of its pair. The core_clk
-# trunk then reaches four muxes along the strip, and each pair is fed
-# from close by.
+# Group 0's mux drives the whole top and tiles 0 and 1, so it stands at the
+# middle of the strip, on the north edge of the tile row. From the west
+# column, as first planned, the tree's trunk ran the length of the strip,
+# and on global routes the east end came 240 ps later than the west, against
+# about 100 ps from the middle. Groups 1 to 3 clock only their two tiles, so
+# each of their muxes goes to the north edge of the tile row between the
+# clock pins of its pair.
 set tile_master [[$block findInst u_plane0] getMaster]
 set clock_mpin [lindex [[$tile_master findMTerm clk] getMPins] 0]
 set tile_clock_x [[$clock_mpin getBBox] xCenter]
 set tile_top [[[$block findInst u_plane0] getBBox] yMax]
-for {set group 1} {$group < 4} {incr group} {
-  set west [$block findInst u_plane[expr {2 * $group}]]
-  set east [$block findInst u_plane[expr {2 * $group + 1}]]
-  set x [expr {([[$west getBBox] xMin] + [[$east getBBox] xMin]) / 2 + $tile_clock_x}]
+set west_column [[[$block findInst u_plane0] getBBox] xMin]
+for {set group 0} {$group < 4} {incr group} {
+  if {$group == 0} {
+    set x [expr {[[$block getDieArea] xMax] / 2}]
+  } else {
+    set west [$block findInst u_plane[expr {2 * $group}]]
+    set east [$block findInst u_plane[expr {2 * $group + 1}]]
+    set x [expr {([[$west getBBox] xMin] + [[$east getBBox] xMin]) / 2 + $tile_clock_x}]
+  }
   set y [expr {$tile_top + round(1.0 * $dbu)}]
   foreach {name offset} [list u_clk_mux${group}.u_mux 0 u_clk_mux${group}.u_sel_inv [expr {round(1.5 * $dbu)}]] {
     set inst [$block findInst $name]
@@ -46,6 +55,48 @@ for {set group 1} {$group < 4} {incr group} {
   }
 }
 detailed_placement
+
+# Scan clock trunks
+# Each scan clock runs from its port on the west edge to its group's mux
+# through large buffers, one beside the mux and then one every 100 um back
+# to the west column, on M5 and M6. Left to design repair, these nets got
+# small buffers and took 0.8 to 2.0 ns at SS, which the chain inputs'
+# hold could not absorb. The trunks are kept from every later repair.
+set trunk_cell BUFx12f_ASAP7_75t_L
+set trunk_y [expr {$tile_top / double($dbu) + 3.0}]
+set trunk_step 100.0
+set trunk_buffers {}
+set trunk_nets {}
+for {set group 0} {$group < 4} {incr group} {
+  unset_dont_touch [get_nets scan_clk$group]
+  set x [expr {[[[$block findInst u_clk_mux${group}.u_mux] getBBox] xMin] / double($dbu)}]
+  set load u_clk_mux${group}.u_mux/A1
+  set count 0
+  while {1} {
+    set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [list $load] -location [list $x $trunk_y] \
+      -buffer_name scan_clock_${group}_$count -net_name scan_clock_${group}_$count]
+    set name [get_full_name $buffer]
+    lappend trunk_buffers $name
+    lappend trunk_nets [get_full_name [get_nets -of_objects [get_pins $name/Y]]]
+    set load $name/A
+    incr count
+    if {$x <= $west_column / double($dbu)} {
+      break
+    }
+    set x [expr {max($west_column / double($dbu) / 2, $x - $trunk_step)}]
+  }
+  puts "scan_clk$group: $count trunk buffer(s)"
+}
+set_net_layers [get_nets $trunk_nets] M5-M6
+set_dont_touch [get_cells $trunk_buffers]
+set_dont_touch [get_nets [concat $trunk_nets {scan_clk0 scan_clk1 scan_clk2 scan_clk3}]]
+detailed_placement
+
+# Left movable, a mux placed in the west column came out of this stage at
+# the centre of its sinks, away from its trunk. The muxes stay put.
+for {set group 0} {$group < 4} {incr group} {
+  [$block findInst u_clk_mux${group}.u_mux] setPlacementStatus FIRM
+}
 estimate_parasitics -placement
 
 # SRAM clock pins
@@ -324,6 +375,7 @@ global_connect
 # Constraints against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+free_scan_ports
 estimate_parasitics -placement
 
 # Setup, then hold

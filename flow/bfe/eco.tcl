@@ -2,6 +2,7 @@
 # then fill, checks and the files that sign-off reads
 
 source $::env(FLOW_DIR)/common/kit.tcl
+source $::env(FLOW_DIR)/bfe/common.tcl
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(SRAM_LEF) $::env(PLANE_RESULTS)/plane.lef] {
@@ -36,6 +37,95 @@ proc report_step {stage} {
 
 extract_for_timing $rules
 report_step 7_eco_start
+
+# Hold in shift and capture
+# Scan steps between the cfg side and the core side of the register port
+# are timed for hold only in shift and capture, where both sides take group
+# 0's clock, and the functional constraints keep them apart. Each end that
+# misses the margin there, at SS or FF, gets a buffer ahead of it for every
+# 12 ps it is short, unless that would cost its functional setup. Only the
+# new buffers move, and the router joins them to the rest.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set margin 5.0
+set buffer_delay 12.0
+set short {}
+foreach file $::env(TEST_ENDS) {
+  set channel [open $file]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {[string match #* $line]} {
+      continue
+    }
+    lassign $line name slack
+    if {![dict exists $short $name] || $slack < [dict get $short $name]} {
+      dict set short $name $slack
+    }
+  }
+  close $channel
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+set touched {}
+set hold_ends 0
+dict for {name slack} $short {
+  set pin [sta::find_pin $name]
+  set port [expr {$pin eq "" ? [get_ports -quiet $name] : ""}]
+  if {$pin eq "" && $port eq ""} {
+    puts "test-mode hold: $name not found"
+    continue
+  }
+  set end [expr {$pin eq "" ? $port : $pin}]
+  set setup [get_property $end slack_max]
+  set count [expr {int(ceil(($margin - $slack) / $buffer_delay))}]
+  if {$setup ne "INF" && $setup < 2 * $count * $buffer_delay + $margin} {
+    puts [format "test-mode hold: %s left at %.1f ps, its setup slack is %.1f ps" $name $slack $setup]
+    continue
+  }
+  set net [get_nets -of_objects $end]
+  if {[[$block findNet [get_full_name $net]] isDoNotTouch]} {
+    puts "test-mode hold: $name left, its net is kept"
+    continue
+  }
+  lappend touched [get_full_name $net]
+  if {$pin ne ""} {
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    lassign [$inst getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set load [get_full_name $pin]
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $load] -location $location \
+        -buffer_name test_hold -net_name test_hold]
+      set load [get_full_name $buffer]/A
+    }
+  } else {
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $port] \
+        -buffer_name test_hold -net_name test_hold]
+      lappend touched [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]]
+    }
+  }
+  incr hold_ends
+}
+puts "test-mode hold: $hold_ends ends buffered"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+global_connect
 
 # Router violations
 # The routing stage ends with its last repair round's wires, which may

@@ -1,6 +1,7 @@
 # Core top placement: global, design repair, detailed, timing repair
 
 source $::env(FLOW_DIR)/common/kit.tcl
+source $::env(FLOW_DIR)/bfe/common.tcl
 read_kit slow [list $::env(SRAM_LEF) $::env(PLANE_RESULTS)/plane.lef] \
   [list $::env(SRAM_LIB) $::env(PLANE_RESULTS)/plane_slow.lib]
 read_db $::env(RESULTS)/3_pdn.odb
@@ -54,6 +55,12 @@ puts "register port cells in the west column: $cfg_cells"
 set scan_ports [get_ports {scan_en0 scan_en1 scan_en2 scan_en3 scan_in[*]}]
 unset_case_analysis $scan_ports
 set_input_delay 0 -clock core_clk $scan_ports
+
+# Scan clocks
+# Their ports reach the group muxes as data nets, which the functional
+# constraints do not time. The clock-tree stage builds their trunks, so
+# design repair leaves them alone.
+set_dont_touch [get_nets {scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
 
 # Global placement
 global_placement -timing_driven -density 0.72

@@ -1,6 +1,7 @@
 # Core top routing
 
 source $::env(FLOW_DIR)/common/kit.tcl
+source $::env(FLOW_DIR)/bfe/common.tcl
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(SRAM_LEF) $::env(PLANE_RESULTS)/plane.lef] {
@@ -17,14 +18,7 @@ read_db $::env(RESULTS)/5_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# Shift enables and chain inputs
-# The functional constraints hold scan_en0..3 and scan_in at 0, but they
-# switch in shift mode, where their paths to the scan flops and the tiles'
-# chain inputs need hold like any input's. They are left free here with an
-# early arrival, so that hold repair sees them.
-set scan_ports [get_ports {scan_en0 scan_en1 scan_en2 scan_en3 scan_in[*]}]
-unset_case_analysis $scan_ports
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 $scan_ports
+free_scan_ports
 
 set_estimate_layers
 set_dont_use $::env(DONT_USE)
@@ -85,6 +79,35 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 5
+
+# Port buffers
+# Every port but the clocks meets a buffer of its own, beside its pin.
+# Repair buffers most port nets by now, but leaves short ones alone (53 in
+# the west column in run 7), and buffer_ports on every port overflowed the
+# channel between tiles 0 and 1, so only the ports without one get it here.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set port_buffer_cell BUFx4f_ASAP7_75t_R
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$bterm getName] in {core_clk cfg_clk}} {
+    continue
+  }
+  set terms [$net getITerms]
+  if {[llength $terms] == 1 && [string match BUF* [[[[lindex $terms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xCenter], [$die xMin] + 3 * $dbu), [$die xMax] - 3 * $dbu) / double($dbu)}]
+  set y [expr {min(max([$box yCenter], [$die yMin] + 3 * $dbu), [$die yMax] - 3 * $dbu) / double($dbu)}]
+  insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_buffer
+  incr port_buffers
+}
+puts "port buffers added: $port_buffers"
+
 detailed_placement
 global_route -end_incremental
 global_connect

@@ -1,0 +1,33 @@
+# Settings that every layout stage of the top shares
+
+# The cfg side runs on core_clk in capture, so the top's functional
+# constraints give cfg_clk the core period when the layout flow reads them.
+# One repair then serves func and capture.
+set ::flow_cfg_period 677.9
+
+# Test-mode inputs of the top
+# The functional constraints hold scan_en0..3 and scan_in at 0, but they
+# switch in shift mode, where their paths to the scan flops and the tiles'
+# chain inputs need hold like any input's. They are freed here with an
+# early arrival, so that hold repair sees them. Group 0's ports count from
+# the top's registers, as in shift. Groups 1 to 3 clock only tiles, so in
+# shift their ports count from the ideal edge and need as much delay as
+# the tiles' clock latency: here they count from the ideal core_clk edge.
+proc free_scan_ports {} {
+  set group0 [get_ports {scan_en0 scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+  set later [get_ports {scan_en1 scan_en2 scan_en3 scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+  unset_case_analysis $group0
+  unset_case_analysis $later
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0 $group0
+  set_input_delay -clock core_clk -min 0 $later
+
+  # In shift and capture the cfg flops take group 0's clock through the cfg
+  # clock mux and the cfg side's own tree, after the top's registers that
+  # the tester's edge counts from, so their inputs missed hold by 51 ps at
+  # SS and 38 ps at FF. Hold repair gets the register port's inputs 45 ps
+  # early. Hold binds at FF, where the repair's buffers are three times
+  # faster than at SS: 80 ps early cost capture setup 22 ps at the same
+  # inputs, and 150 ps cost 36 ps.
+  set_input_delay {*}[at_mean_arrival cfg_clk] -min -45 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+}
