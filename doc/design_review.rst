@@ -73,8 +73,9 @@ First review
        reset synchronizers are scan flops, and the reset ports are held
        released in test modes.
      - Shift-mode constraints pass the early sign-off at both levels.
-       Shift-mode sign-off timing of the routed top (run 008) and the scan
-       shift simulation through all 16 chains of the routed netlists.
+       Shift-mode sign-off timing of the routed top, met in every corner
+       since the scan clock trunks (run 010), and the scan shift simulation
+       through all 16 chains of the routed netlists.
    * - DR7
      - high
      - A core reset alone in mid-cell or mid-stream loses credits or sends a

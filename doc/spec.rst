@@ -364,8 +364,12 @@ scan_en{g} are both 1, and core_clk otherwise. A fifth mux gives the cfg
 domain cfg_clk in functional operation and group 0's clock in test mode. The
 muxes are plain static muxes. They need no glitch protection because the
 tester holds every clock low while a scan enable or test_mode changes. The
-group 0 mux sits at the west end with the reset synchronizers, and each other
-group's mux sits by its two tiles on the core_clk trunk.
+group 0 mux sits at the middle of the strip, where the top's tree starts,
+and each other group's mux sits by its two tiles on the core_clk trunk. Each
+scan clock reaches its mux from the west edge through a trunk of large
+buffers. With the group 0 mux at the west end, as first planned, the top's
+tree ran the length of the strip and its east end came 240 ps late on global
+routes (run 010).
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -534,8 +538,8 @@ Pins follow the neighbours' port order, port 0 at the west.
 
 The north edge takes one pin every 0.59 um on average, which the edge
 layers carry with several tracks to spare. cfg, clocks and scan enter at the
-west end, where the cfg bridge, the reset synchronizers and the group 0 clock
-mux sit. The core_clk trunk runs the length of the strip.
+west end, where the cfg bridge and the reset synchronizers sit. The scan
+clocks run from there to the group muxes in trunks above the tile row.
 
 Tiles route M1 to M6 and the top routes up to M7, which is how north-south
 top signals (credit returns, cfg, BIST, reset, scan) cross the tiles. M8 and

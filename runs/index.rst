@@ -190,3 +190,14 @@ Area is standard-cell area without the SRAMs and tiles.
      - 34
      - 32,719
      - 007-top-closing, 008-top-signoff, 009-top-full-signoff
+   * - 8, scan clock trunks, cfg side at the core period, test-mode hold
+       ECO (make flow)
+     - bfe
+     - routed, ECO, GDS, signed off in groups
+     - -239.8 (flow), -232 (sign-off)
+     - -48,664
+     - +5.3
+     - 0
+     - 15
+     - 32,420
+     - 010-top-test-modes
