@@ -112,7 +112,12 @@ Sign-off
 The sign-off command ran on run 8 from commit 98ce54e in three groups at
 four jobs each (timing, layout and function), each with ``--record``. The
 constraint audits (sdc, constrained, exceptions, clocks) were not run on
-run 8; they run on run 7 from the same SDC files (see the README).
+run 8. On run 7, from the same SDC files at commit 20763e0 with
+``patience = 3``, all four passed (sdc 34 of 34 items, constrained 26 of
+26, clocks 18 of 18, exceptions 3 of 3) in 4.5 hours at three jobs, the
+audits of func, shift and capture taking 77 to 87 minutes each; their
+figures (296,490 timed endpoints, 22 exceptions, 2,206 excepted endpoints)
+are those of run 7 and were not recorded.
 
 .. list-table::
    :header-rows: 1
