@@ -22,6 +22,14 @@ proc free_scan_ports {} {
   set_input_delay {*}[at_mean_arrival core_clk] -min 0 $group0
   set_input_delay -clock core_clk -min 0 $later
 
+  # In shift the tester drives them 40% into the 5 ns scan period, which
+  # leaves 3 ns to the next edge. Timed for hold alone, the top's hold
+  # repair strung 2.3 ns of small buffers on scan_en3 and flat timing
+  # missed shift setup by 453 ps (run 8). Here their paths to the flops
+  # and the tiles' pins get 2.6 ns of the 3 ns, the rest kept as margin.
+  set_input_delay {*}[at_mean_arrival core_clk] -max [expr {677.9 - 2600.0}] $group0
+  set_input_delay -clock core_clk -max [expr {677.9 - 2600.0}] $later
+
   # In shift and capture the cfg flops take group 0's clock through the cfg
   # clock mux and the cfg side's own tree, after the top's registers that
   # the tester's edge counts from, so their inputs missed hold by 51 ps at

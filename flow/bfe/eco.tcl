@@ -114,6 +114,90 @@ dict for {name slack} $short {
   incr hold_ends
 }
 puts "test-mode hold: $hold_ends ends buffered"
+
+# Slew on the routed wires
+# Some nets that the router took round the SRAM pairs break the 320 ps slew
+# limit at SS behind a small driver: 46 pins in run 8, worst 887 ps, and the
+# worst setup path of run 8 ran through one (a BUFx2 on 63 fF). Each such
+# net gets a BUFx12f of its driver's flavor: a smaller buffer that drives it
+# is swapped for one, and a logic cell or a larger buffer gets one right
+# after it. Ports, kept nets and clock nets are left alone.
+set slew_report $::env(RESULTS)/7_eco_slew_start.rpt
+report_check_types -max_slew -violators > $slew_report
+set slew_nets {}
+set channel [open $slew_report]
+foreach line [split [read $channel] \n] {
+  if {[llength $line] < 4 || ![string match *VIOLATED* $line]} {
+    continue
+  }
+  set pin [sta::find_pin [lindex $line 0]]
+  if {$pin eq ""} {
+    puts "slew: pin [lindex $line 0] not found"
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne ""} {
+    dict set slew_nets [get_full_name $net] 1
+  }
+}
+close $channel
+set slew_resized 0
+set slew_buffered 0
+foreach name [dict keys $slew_nets] {
+  set db_net [$block findNet $name]
+  if {$db_net eq "NULL" || [$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL"
+      || [$db_net getBTermCount] > 0} {
+    puts "slew: $name left, a kept, clock or port net"
+    continue
+  }
+  set driver ""
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    puts "slew: $name left, no driver"
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set driver_pin [sta::find_pin "[$inst getName]/[[$driver getMTerm] getName]"]
+  if {[$inst isDoNotTouch] || $driver_pin eq "" || [llength [get_property $driver_pin clocks]] > 0} {
+    puts "slew: $name left, its driver is kept or clocked"
+    continue
+  }
+  set flavor R
+  regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavor
+  set strong BUFx12f_ASAP7_75t_$flavor
+  if {[regexp {^BUFx(\d+)f?_ASAP7} $master -> size] && $size < 12} {
+    foreach iterm [$inst getITerms] {
+      set other [$iterm getNet]
+      if {$other ne "NULL" && [$other getSigType] eq "SIGNAL"} {
+        lappend touched [$other getName]
+      }
+    }
+    if {![$inst swapMaster [[ord::get_db] findMaster $strong]]} {
+      puts "slew: $name left, $master could not be swapped"
+      continue
+    }
+    $inst setPlacementStatus PLACED
+    incr slew_resized
+  } else {
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $strong -net [sta::find_net $name] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name slew_buffer -net_name slew_net
+    lappend touched $name
+    incr slew_buffered
+  }
+}
+puts "slew: $slew_resized drivers made stronger, $slew_buffered buffers added"
+foreach net [$block getNets] {
+  if {[string match slew_net* [$net getName]]} {
+    lappend touched [$net getName]
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -133,6 +217,40 @@ global_connect
 # Further rounds of timing repair here were undone one after another,
 # each leaving over 2,000 violations, so none is made.
 detailed_route -output_drc $::env(RESULTS)/7_eco_route_drc.rpt
+
+# Violations that the router leaves at the SRAM pairs' pin edges (15 in
+# run 8) stay where its repair rounds end. The nets in them lose their
+# wires and are routed again from new global routes, twice at most.
+proc violation_nets {file} {
+  set nets {}
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni {VDD VSS}} {
+        dict set nets $name 1
+      }
+    }
+  }
+  close $channel
+  return [dict keys $nets]
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set nets [violation_nets $::env(RESULTS)/7_eco_route_drc.rpt]
+  if {[llength $nets] == 0} {
+    break
+  }
+  puts "router violations: round $round routes [llength $nets] nets again"
+  file copy -force $::env(RESULTS)/7_eco_route_drc.rpt $::env(RESULTS)/7_eco_route_drc_$round.rpt
+  global_route -start_incremental
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(RESULTS)/7_eco_route_drc.rpt
+}
 
 # Antennas
 check_antennas -report_file $::env(RESULTS)/7_eco_antenna.rpt

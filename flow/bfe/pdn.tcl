@@ -15,9 +15,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bumps stand on a 50 um grid, VDD where row and column add up to an even
 # number, each on a pad of 20 um. M8 and M9 carry a mesh of VDD/VSS strap
-# pairs at a 10 um pitch, so that every pad covers two straps of its net.
+# pairs, so that every pad covers several straps of its net.
 # With one pair under each bump row and column, the top dropped 8.3% at
-# 1.25 times its power, worst at the SRAMs 60 um from a bump.
+# 1.25 times its power, worst at the SRAMs 60 um from a bump. With 1.6 um
+# pairs at 10 um (run 8) sign-off read 4.17% on VSS at the functional
+# power, worst along the south band of SRAMs and reorder logic, below the
+# first bump row. Pairs at 5 um carry twice the copper; their spacing of
+# 1 um is what the rules ask between straps as long as the die.
 set bump_pitch 50.0
 set pad_size 20.0
 set die [$block getDieArea]
@@ -25,18 +29,19 @@ set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 set bump_x0 [expr {fmod($die_width, $bump_pitch) / 2.0 + $bump_pitch / 2.0}]
 set bump_y0 [expr {fmod($die_height, $bump_pitch) / 2.0 + $bump_pitch / 2.0}]
-set mesh_width 1.6
-set mesh_pitch 10.0
+set mesh_width 1.5
+set mesh_pitch 5.0
 set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
 
 # The M7 straps cross every M6 strap of the tiles and reach the rails of
-# the top through M6 and M5.
+# the top through M6 and M5. At 5.4 um they stand twice as dense as in
+# run 8, which brought the drop down from the mesh to the rails.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.56 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.56 -pitch 5.4 -offset 2.0
 # The mesh runs to the die's edges, since the outer bump rows lie beyond
 # the last strap crossing that would otherwise end it.
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -starts_with POWER \
@@ -55,10 +60,13 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tiles -macro -cells plane -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
-# SRAMs: M5 straps over their M4 supply pins, joined to the M6 above
+# SRAMs: M5 straps over their M4 supply pins, joined to the M6 above.
+# Each SRAM draws 1.5 mW through them; at 0.12 um they were the SRAMs'
+# worst drop after the mesh above was made denser, and 0.216 um took VSS
+# from 1.95% to 1.61% in a trial on run 8's placement.
 define_pdn_grid -name srams -macro -cells fakeregfile_64x64 -voltage_domains CORE \
   -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid srams -layer M5 -width 0.216 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 
