@@ -27,8 +27,11 @@ proc free_scan_ports {} {
   # repair strung 2.3 ns of small buffers on scan_en3 and flat timing
   # missed shift setup by 453 ps (run 8). Here their paths to the flops
   # and the tiles' pins get 2.6 ns of the 3 ns, the rest kept as margin.
-  set_input_delay {*}[at_mean_arrival core_clk] -max [expr {677.9 - 2600.0}] $group0
-  set_input_delay -clock core_clk -max [expr {677.9 - 2600.0}] $later
+  # A late arrival given as a negative -max lies under the -min of 0, and
+  # the timer swaps the two: the budget is a path delay instead.
+  set_input_delay {*}[at_mean_arrival core_clk] -max 0 $group0
+  set_input_delay -clock core_clk -max 0 $later
+  set_max_delay 2600 -from [concat $group0 $later]
 
   # In shift and capture the cfg flops take group 0's clock through the cfg
   # clock mux and the cfg side's own tree, after the top's registers that

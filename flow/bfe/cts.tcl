@@ -378,6 +378,12 @@ read_sdc $::env(SDC_FILE)
 free_scan_ports
 estimate_parasitics -placement
 
+# Flat timing counts the outputs' hold from the mean clock arrival of all
+# registers, the tiles' among them, which comes later than the top's own:
+# grant credits missed hold there by 7.2 ps at FF (run 8). The grant
+# outputs are repaired with 15 ps to spare.
+set_output_delay {*}[at_mean_arrival core_clk] -min -15 [get_ports {gnt_*}]
+
 # Setup, then hold
 set before_repair {}
 foreach inst [$block getInsts] {

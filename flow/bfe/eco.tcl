@@ -218,9 +218,10 @@ global_connect
 # each leaving over 2,000 violations, so none is made.
 detailed_route -output_drc $::env(RESULTS)/7_eco_route_drc.rpt
 
-# Violations that the router leaves at the SRAM pairs' pin edges (15 in
-# run 8) stay where its repair rounds end. The nets in them lose their
-# wires and are routed again from new global routes, twice at most.
+# Violations that the router leaves over the SRAM pairs (15 in run 8) stay
+# where its repair rounds end. The nets in them lose their wires and are
+# routed again from new global routes, once: on run 8 with this stage's
+# other changes that took 26 violations to 20, and a second round to 60.
 proc violation_nets {file} {
   set nets {}
   set channel [open $file]
@@ -234,7 +235,7 @@ proc violation_nets {file} {
   close $channel
   return [dict keys $nets]
 }
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 1} {incr round} {
   set nets [violation_nets $::env(RESULTS)/7_eco_route_drc.rpt]
   if {[llength $nets] == 0} {
     break

@@ -20,7 +20,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 1.25 times its power, worst at the SRAMs 60 um from a bump. With 1.6 um
 # pairs at 10 um (run 8) sign-off read 4.17% on VSS at the functional
 # power, worst along the south band of SRAMs and reorder logic, below the
-# first bump row. Pairs at 5 um carry twice the copper; their spacing of
+# first bump row. Pairs at 5 um carry 1.9 times the copper; their spacing of
 # 1 um is what the rules ask between straps as long as the die.
 set bump_pitch 50.0
 set pad_size 20.0
@@ -34,14 +34,20 @@ set mesh_pitch 5.0
 set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
 
 # The M7 straps cross every M6 strap of the tiles and reach the rails of
-# the top through M6 and M5. At 5.4 um they stand twice as dense as in
-# run 8, which brought the drop down from the mesh to the rails.
+# the top through M6 and M5. In trials on run 8's placement, with the
+# mesh and SRAM straps below, sign-off's solver read VSS 2.31% with 0.544
+# um straps at 10.8 um, 2.05% at 1.088 um and 1.93% at 1.632 um; at a
+# pitch of 5.4 um it read 1.61%. Global routing of the placement of run 9
+# left no edge over capacity at 0.544 and 1.088 um, but 6 to 10 edges at
+# the channel between tiles 3 and 4 at 1.632 um and at the 5.4 um pitch
+# (also with the added straps cut out of the tile row), where nets
+# stepped onto the tiles to go north or south on M7.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.56 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 1.088 -spacing 0.56 -pitch 10.8 -offset 2.0
 # The mesh runs to the die's edges, since the outer bump rows lie beyond
 # the last strap crossing that would otherwise end it.
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -starts_with POWER \
@@ -61,9 +67,10 @@ define_pdn_grid -name tiles -macro -cells plane -voltage_domains CORE -halo {0.5
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs: M5 straps over their M4 supply pins, joined to the M6 above.
-# Each SRAM draws 1.5 mW through them; at 0.12 um they were the SRAMs'
-# worst drop after the mesh above was made denser, and 0.216 um took VSS
-# from 1.95% to 1.61% in a trial on run 8's placement.
+# Each SRAM draws 1.5 mW through them, and the SRAMs are the worst points
+# of the drop. At 0.216 um in place of 0.12 they took VSS from 1.95% to
+# 1.61% in a trial on run 8's placement with the denser M7 straps; the
+# grid as built here read 2.31% in the same trial.
 define_pdn_grid -name srams -macro -cells fakeregfile_64x64 -voltage_domains CORE \
   -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid srams -layer M5 -width 0.216 -spacing 0.072 -pitch 2.16 -offset 0.6

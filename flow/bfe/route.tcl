@@ -20,6 +20,12 @@ read_sdc $::env(SDC_FILE)
 
 free_scan_ports
 
+# Flat timing counts the outputs' hold from the mean clock arrival of all
+# registers, the tiles' among them, which comes later than the top's own:
+# grant credits missed hold there by 7.2 ps at FF (run 8). The grant
+# outputs are repaired with 15 ps to spare.
+set_output_delay {*}[at_mean_arrival core_clk] -min -15 [get_ports {gnt_*}]
+
 set_estimate_layers
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal M2-M7 -clock M5-M6
