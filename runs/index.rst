@@ -201,3 +201,24 @@ Area is standard-cell area without the SRAMs and tiles.
      - 15
      - 32,420
      - 010-top-test-modes
+   * - 9, denser mesh, wider M7 and SRAM straps, scan budgets, routed
+       slew ECO (make flow)
+     - bfe
+     - routed, ECO, GDS
+     - -258.4
+     - -106,480
+     - +5.2
+     - 0
+     - 1,507 (ECO)
+     - 32,897
+     - 011-top-grid-and-slew
+   * - 10, as 9 with run 8's M7 and SRAM straps (make flow)
+     - bfe
+     - routed, ECO, GDS, sign-off in part
+     - -125.0 (flow); sign-off stopped on a full disk
+     - -16,276
+     - +6.0
+     - 0
+     - 2 routed, 634 after the ECO
+     - 32,156
+     - 011-top-grid-and-slew
