@@ -1,5 +1,5 @@
 Supply grid, scan budgets and routed slew at the top
-===================================================
+====================================================
 
 Runs 9 and 10 are the top as ``make flow`` built it at commits a1731e8 and
 765fb66. They take up what run 010 read from the sign-off of run 8: the
