@@ -33,6 +33,12 @@ proc free_scan_ports {} {
   set_input_delay -clock core_clk -max 0 $later
   set_max_delay 2600 -from [concat $group0 $later]
 
+  # The tiles' timing views give their scan pins no setup, so the budget
+  # above left the paths to them untimed, and scan_en3 took 2.23 ns to
+  # tile 7 in flat timing (run 10), where the tile's own enable tree adds
+  # 0.86 ns. The paths to the tile pins get 1.8 ns.
+  set_max_delay 1800 -from [concat $group0 $later] -to [get_pins {u_plane*/scan_en u_plane*/scan_in[*]}]
+
   # In shift and capture the cfg flops take group 0's clock through the cfg
   # clock mux and the cfg side's own tree, after the top's registers that
   # the tester's edge counts from, so their inputs missed hold by 51 ps at

@@ -116,15 +116,15 @@ dict for {name slack} $short {
 puts "test-mode hold: $hold_ends ends buffered"
 
 # Slew on the routed wires
-# Some nets that the router took round the SRAM pairs break the 320 ps slew
-# limit at SS behind a small driver: 46 pins in run 8, worst 887 ps, and the
-# worst setup path of run 8 ran through one (a BUFx2 on 63 fF). Each such
-# net gets a BUFx12f of its driver's flavor: a smaller buffer that drives it
-# is swapped for one, and a logic cell or a larger buffer gets one right
-# after it. Ports, kept nets and clock nets are left alone.
+# The nets over the slew limit are those that the router took round the
+# SRAM pairs, some of them through the north band. A stronger or an added
+# buffer had to be placed and its nets routed again, which left the
+# router 634 violations over port 4's SRAM pair (run 10), and 1,757 with
+# the swaps alone. Each driver gets its SLVT twin instead, which has the
+# same footprint and pins, so the wires stay as they are.
 set slew_report $::env(RESULTS)/7_eco_slew_start.rpt
 report_check_types -max_slew -violators > $slew_report
-set slew_nets {}
+set slew_drivers {}
 set channel [open $slew_report]
 foreach line [split [read $channel] \n] {
   if {[llength $line] < 4 || ![string match *VIOLATED* $line]} {
@@ -136,68 +136,31 @@ foreach line [split [read $channel] \n] {
     continue
   }
   set net [get_nets -quiet -of_objects $pin]
-  if {$net ne ""} {
-    dict set slew_nets [get_full_name $net] 1
+  if {$net eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    dict set slew_drivers [get_full_name [get_property $driver instance]] 1
   }
 }
 close $channel
-set slew_resized 0
-set slew_buffered 0
-foreach name [dict keys $slew_nets] {
-  set db_net [$block findNet $name]
-  if {$db_net eq "NULL" || [$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL"
-      || [$db_net getBTermCount] > 0} {
-    puts "slew: $name left, a kept, clock or port net"
-    continue
-  }
-  set driver ""
-  foreach iterm [$db_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq ""} {
-    puts "slew: $name left, no driver"
-    continue
-  }
-  set inst [$driver getInst]
+set slew_swapped 0
+foreach name [dict keys $slew_drivers] {
+  set inst [$block findInst $name]
   set master [[$inst getMaster] getName]
-  set driver_pin [sta::find_pin "[$inst getName]/[[$driver getMTerm] getName]"]
-  if {[$inst isDoNotTouch] || $driver_pin eq "" || [llength [get_property $driver_pin clocks]] > 0} {
-    puts "slew: $name left, its driver is kept or clocked"
+  if {[$inst isDoNotTouch] || ![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> cell]} {
     continue
   }
-  set flavor R
-  regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavor
-  set strong BUFx12f_ASAP7_75t_$flavor
-  if {[regexp {^BUFx(\d+)f?_ASAP7} $master -> size] && $size < 12} {
-    foreach iterm [$inst getITerms] {
-      set other [$iterm getNet]
-      if {$other ne "NULL" && [$other getSigType] eq "SIGNAL"} {
-        lappend touched [$other getName]
-      }
-    }
-    if {![$inst swapMaster [[ord::get_db] findMaster $strong]]} {
-      puts "slew: $name left, $master could not be swapped"
-      continue
-    }
-    $inst setPlacementStatus PLACED
-    incr slew_resized
-  } else {
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell $strong -net [sta::find_net $name] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name slew_buffer -net_name slew_net
-    lappend touched $name
-    incr slew_buffered
+  set twin [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
+  if {$twin ne "NULL" && [$inst swapMaster $twin]} {
+    incr slew_swapped
   }
 }
-puts "slew: $slew_resized drivers made stronger, $slew_buffered buffers added"
-foreach net [$block getNets] {
-  if {[string match slew_net* [$net getName]]} {
-    lappend touched [$net getName]
-  }
-}
+report_check_types -max_slew -violators > $::env(RESULTS)/7_eco_slew.rpt
+set channel [open $::env(RESULTS)/7_eco_slew.rpt]
+set slew_left [regexp -all {VIOLATED} [read $channel]]
+close $channel
+puts "slew: $slew_swapped drivers swapped to SLVT, $slew_left pins over the limit"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -52,7 +52,7 @@ set channel [expr {$x_step * floor(12.0 / $x_step)}]
 set east_margin [on_grid [expr {$channel / 2.0}] $x_step]
 set north_band [on_grid 30.0 $y_step]
 # SRAMs and the egress bus above them, which the reorder logic shares
-set south_band [on_grid 42.0 $y_step]
+set south_band [on_grid 47.5 $y_step]
 
 set die_width [expr {$west_column + 8 * $tile_width + 7 * $channel + $east_margin}]
 set die_height [expr {$south_band + $tile_height + $north_band}]
