@@ -34,21 +34,20 @@ set mesh_pitch 5.0
 set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
 
 # The M7 straps cross every M6 strap of the tiles and reach the rails of
-# the top through M6 and M5. In trials on run 8's placement, with the
-# denser mesh, sign-off's solver read VSS 2.31% with 0.544 um straps at
-# 10.8 um and 0.216 um SRAM straps, 2.05% with 1.088 um straps and 1.61%
-# with 0.544 um straps at 5.4 um. At 5.4 um global routing overflowed at
-# the channel between tiles 3 and 4. Run 9 built the 1.088 um straps and
-# the 0.216 um SRAM straps: its router then left 1,507 violations, most
-# of them M6 shorts over port 4's SRAM pair, and setup lost 18 ps (TNS
-# twice run 8's). So M7 and the SRAMs' straps stay as in run 8, and only
-# the mesh above M7, which no signal uses, is denser.
+# the top through M6 and M5. With the mesh above and the south band of
+# 42.12 um, 0.544 um straps at 5.4 um overflowed global routing at the
+# channel between tiles 3 and 4, and wider straps at 10.8 um left the
+# router 1,507 violations over port 4's SRAM pair (run 9). With the band
+# at 47.52 um, sign-off's solver read VDD 2.47% and VSS 2.48% with straps
+# at 10.8 um (run 11), and on the same placement 1.67% and 1.74% with
+# straps at 5.4 um and 0.216 um SRAM straps, whose global route had no
+# edge over capacity.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.56 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.56 -pitch 5.4 -offset 2.0
 # The mesh runs to the die's edges, since the outer bump rows lie beyond
 # the last strap crossing that would otherwise end it.
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -starts_with POWER \
@@ -70,7 +69,7 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 # SRAMs: M5 straps over their M4 supply pins, joined to the M6 above
 define_pdn_grid -name srams -macro -cells fakeregfile_64x64 -voltage_domains CORE \
   -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid srams -layer M5 -width 0.216 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 
