@@ -235,20 +235,24 @@ route-bfe: cts-bfe
 	  $(BFE)/6_route.odb, \
 	  $(bfe_env) $(call PNR_RUN,$(FLOW_DIR)/bfe/route.tcl,$(BFE)/6_route.log))
 
-# Hold ends of the shift and capture modes on the routed database, one
-# session a mode, for the ECO
-TEST_MODES := shift capture
-TEST_ENDS := $(foreach mode,$(TEST_MODES),$(BFE)/7_test_ends_$(mode).txt)
+# Hold ends of every mode on the routed database for the ECO, one mode and
+# corner a session. With both corners loaded
+# the reference registers of the port budgets came out other than
+# sign-off's, which then found input hold misses of up to 12 ps at FF
+# that the flow had not seen (run 11).
+HOLD_MODES := func shift capture
+HOLD_CORNERS := slow fast
+TEST_ENDS := $(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(BFE)/7_test_ends_$(mode)_$(corner).txt))
 
 test-ends-bfe: route-bfe
 	$(call stage,$(BFE)/7_test_ends.sha1, \
 	  $(BFE)/6_route.odb $(BFE_MACRO_LEFS) $(BFE_VIEWS) $(BFE_SDC_FILES) \
-	  $(foreach mode,$(TEST_MODES),constraints/bfe/$(mode).sdc) $(FLOW_DIR)/bfe/test_ends.tcl $(LAYOUT_COMMON), \
+	  $(foreach mode,$(HOLD_MODES),constraints/bfe/$(mode).sdc) $(FLOW_DIR)/bfe/test_ends.tcl $(LAYOUT_COMMON), \
 	  $(SLOW_LIBS) $(FAST_LIBS), \
 	  $(TEST_ENDS), \
-	  $(foreach mode,$(TEST_MODES),$(bfe_env) TEST_SDC=constraints/bfe/$(mode).sdc \
-	    TEST_ENDS=$(BFE)/7_test_ends_$(mode).txt \
-	    $(call PNR_RUN,$(FLOW_DIR)/bfe/test_ends.tcl,$(BFE)/7_test_ends_$(mode).log) &&) true)
+	  $(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(bfe_env) TEST_SDC=constraints/bfe/$(mode).sdc \
+	    TEST_CORNER=$(corner) TEST_ENDS=$(BFE)/7_test_ends_$(mode)_$(corner).txt \
+	    $(call PNR_RUN,$(FLOW_DIR)/bfe/test_ends.tcl,$(BFE)/7_test_ends_$(mode)_$(corner).log) &&)) true)
 
 # ECO on the routed database, fill, and the database, netlist and GDS that
 # sign-off reads

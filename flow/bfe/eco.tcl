@@ -38,12 +38,14 @@ proc report_step {stage} {
 extract_for_timing $rules
 report_step 7_eco_start
 
-# Hold in shift and capture
+# Hold in every mode, one corner at a time
 # Scan steps between the cfg side and the core side of the register port
 # are timed for hold only in shift and capture, where both sides take group
-# 0's clock, and the functional constraints keep them apart. Each end that
-# misses the margin there, at SS or FF, gets a buffer ahead of it for every
-# 12 ps it is short, unless that would cost its functional setup. Only the
+# 0's clock, and the functional constraints keep them apart. The input
+# budgets count from a reference register that sign-off chooses with one
+# corner loaded, so the ends are listed that way too. Each end that misses
+# the margin in a mode at SS or FF gets a buffer ahead of it for every 12
+# ps it is short, unless that would cost its functional setup. Only the
 # new buffers move, and the router joins them to the rest.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -78,19 +80,19 @@ dict for {name slack} $short {
   set pin [sta::find_pin $name]
   set port [expr {$pin eq "" ? [get_ports -quiet $name] : ""}]
   if {$pin eq "" && $port eq ""} {
-    puts "test-mode hold: $name not found"
+    puts "hold: $name not found"
     continue
   }
   set end [expr {$pin eq "" ? $port : $pin}]
   set setup [get_property $end slack_max]
   set count [expr {int(ceil(($margin - $slack) / $buffer_delay))}]
   if {$setup ne "INF" && $setup < 2 * $count * $buffer_delay + $margin} {
-    puts [format "test-mode hold: %s left at %.1f ps, its setup slack is %.1f ps" $name $slack $setup]
+    puts [format "hold: %s left at %.1f ps, its setup slack is %.1f ps" $name $slack $setup]
     continue
   }
   set net [get_nets -of_objects $end]
   if {[[$block findNet [get_full_name $net]] isDoNotTouch]} {
-    puts "test-mode hold: $name left, its net is kept"
+    puts "hold: $name left, its net is kept"
     continue
   }
   lappend touched [get_full_name $net]
@@ -113,7 +115,7 @@ dict for {name slack} $short {
   }
   incr hold_ends
 }
-puts "test-mode hold: $hold_ends ends buffered"
+puts "hold: $hold_ends ends buffered"
 
 # Slew on the routed wires
 # The nets over the slew limit are those that the router took round the
