@@ -124,6 +124,10 @@ timing-selftest:
 	grep -q '^OPEN flat_timing_bfe_func_slow_hold' $(SELFTEST_DIR)/flat_timing.log
 	grep -q '^PASS flat_timing_bfe_func_slow_report' $(SELFTEST_DIR)/flat_timing.log
 	grep -q '^FAIL flat_timing_bfe_capture_slow_report' $(SELFTEST_DIR)/flat_timing.log
+	! $(PYTHON) $(TIMING_SCRIPTS)/check_timing.py \
+	  --flat func fast tests/cases/timing_round/flat_timing_func_fast.rpt > $(SELFTEST_DIR)/flat_timing_round.log
+	grep -q '^FAIL flat_timing_bfe_func_fast_hold' $(SELFTEST_DIR)/flat_timing_round.log
+	grep -q '^PASS flat_timing_bfe_func_fast_setup' $(SELFTEST_DIR)/flat_timing_round.log
 	for corner in $(TIMING_CORNERS); do \
 	  TIMING_CORNER=$$corner SDC_FILE=$(SELFTEST_CASE)/shift.sdc \
 	  TIMING_REPORT=$(SELFTEST_DIR)/shift_skew_$$corner.rpt $(selftest_env) \

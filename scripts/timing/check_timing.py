@@ -68,8 +68,10 @@ def main():
         key = f"flat_timing_bfe_{mode}_{corner}"
         text, faults = read_report(path)
         slack = {}
+        negative = {}
         for side in ("setup", "hold"):
             slack[side] = figure(text, rf"^worst {side} slack (-?[\d.]+) ps$")
+            negative[side] = re.search(rf"^worst {side} slack -", text, re.M) is not None
             if slack[side] is None and text:
                 faults.append(f"no worst {side} slack")
         check(f"{key}_report", not faults, f"{mode} at {corner}: " + ("; ".join(faults) or f"read from {path}"))
@@ -79,7 +81,8 @@ def main():
                 continue
             boundary = re.search(rf"^worst {side} slack through a tile port (.+)$", text, re.M)
             total = figure(text, rf"^total negative {side} slack (-?[\d.]+) ps$")
-            check(f"{key}_{side}", slack[side] >= 0.0,
+            # A slack printed as -0.0 is negative by less than its rounding
+            check(f"{key}_{side}", slack[side] >= 0.0 and not negative[side],
                   f"{mode} at {corner}: worst {side} slack {slack[side]:.1f} ps, TNS "
                   + (f"{total:.1f} ps" if total is not None else "?")
                   + f", through a tile port {boundary.group(1) if boundary else '?'}")
