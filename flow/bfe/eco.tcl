@@ -77,8 +77,12 @@ global_route -start_incremental
 set touched {}
 set hold_ends 0
 dict for {name slack} $short {
-  set pin [sta::find_pin $name]
-  set port [expr {$pin eq "" ? [get_ports -quiet $name] : ""}]
+  # A port's name also finds its pin on the top instance
+  set port [get_ports -quiet $name]
+  set pin [expr {$port eq "" ? [sta::find_pin $name] : ""}]
+  if {$pin eq "NULL"} {
+    set pin ""
+  }
   if {$pin eq "" && $port eq ""} {
     puts "hold: $name not found"
     continue
@@ -91,11 +95,11 @@ dict for {name slack} $short {
     continue
   }
   set net [get_nets -of_objects $end]
-  if {[[$block findNet [get_full_name $net]] isDoNotTouch]} {
+  if {[[sta::sta_to_db_net $net] isDoNotTouch]} {
     puts "hold: $name left, its net is kept"
     continue
   }
-  lappend touched [get_full_name $net]
+  lappend touched [sta::sta_to_db_net $net]
   if {$pin ne ""} {
     set inst [$block findInst [get_full_name [get_property $pin instance]]]
     lassign [$inst getLocation] x y
@@ -110,7 +114,7 @@ dict for {name slack} $short {
     for {set index 0} {$index < $count} {incr index} {
       set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $port] \
         -buffer_name test_hold -net_name test_hold]
-      lappend touched [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]]
+      lappend touched [sta::sta_to_db_net [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]]
     }
   }
   incr hold_ends
@@ -167,8 +171,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
+foreach net [lsort -unique $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
