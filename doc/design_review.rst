@@ -56,9 +56,13 @@ First review
      - A 32 um south band beside 28 um SRAMs leaves 520 to 670 tracks for 600
        to 640 egress wires at the middle of the strip.
      - South band of about 42 um, SRAMs flush south, a clear channel of about
-       14 um above them. Outline about 750 x 150 um.
-     - Global route of the top without overflow (run 7). Detailed routing
-       leaves violations over the SRAM pairs (run 7, open).
+       14 um above them. Outline about 750 x 150 um. The layout has a band
+       of 47.52 um and a channel of 19.5 um.
+     - Global route of the top without overflow (run 7). At 42.12 um the
+       router took wires across the middle SRAM pairs round through the
+       north band and left violations there (runs 7 to 10). At 47.52 um
+       the top routes with no violation and no such detour (runs 11 and
+       12, record 012).
    * - DR5
      - medium
      - All SRAM pins are on the 28 um west edge, so four SRAMs in a row hide
@@ -109,7 +113,9 @@ First review
      - Sign-off IR at both levels and the project's IR script in shift and
        functional mode at 1.25 times power with both levels' drops added.
        The first top grid read 8.3%; the 10 um mesh with pads followed
-       (runs 007, 008).
+       (runs 007, 008). With a 5 um mesh, M7 straps at 5.4 um and wider
+       SRAM straps, sign-off reads VDD 1.78% and VSS 1.904% (run 12,
+       VSS open); the script passes in both modes.
    * - DR11
      - medium
      - About five hold buffers on each of 2,496 SRAM inputs would take about

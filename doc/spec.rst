@@ -506,9 +506,9 @@ has three bands.
      - u_plane0 .. u_plane7 from west to east, lanes entering on the north
        side and leaving on the south side, channels of at most 12 um
    * - south
-     - about 42 um
+     - 47.5 um
      - the eight reorder_ports, each under its own egress pins, with their
-       SRAMs flush with the south edge, and a clear channel of about 14 um
+       SRAMs flush with the south edge, and a clear channel of about 19.5 um
        for the egress bus between the SRAM tops and the tile row
 
 Each port's four SRAMs (8.36 x 28 um, all 208 signal pins on the 28 um west
@@ -516,6 +516,12 @@ edge on M4) stand unrotated as two back-to-back pairs, R0 and MY with their
 pinless edges touching, and the port's logic sits on both pin sides. Four
 SRAMs abutted in a row would hide three pin edges. The SRAMs block M1 to M4
 over their whole area, so no east-west top wire passes beside them below M6.
+
+The south band was planned at 42 um, with a 14 um channel. At that height
+the router took wires across the middle ports' SRAM pairs round through
+the north band, up to 320 um for pins 25 um apart, which broke the slew
+limit and the lanes' timing. Ten more rows (47.52 um) gave the channel the
+tracks it lacked, and the top then routed without such detours.
 
 Pins follow the neighbours' port order, port 0 at the west.
 
@@ -548,7 +554,7 @@ reorder_port, take one cycle register to register and are up to about 650 um
 long. Lanes longer than about 450 um are routed on M6, the others on M4, and
 M2 carries only local nets, for the wire delays worked out under "Lane
 timing" below. In the south band M4 is open
-only in the 14 um channel, so there more lanes go to M6 over the SRAMs, as
+only in the 19.5 um channel, so there more lanes go to M6 over the SRAMs, as
 the widest cut below shows.
 
 Power
@@ -632,15 +638,15 @@ the north band and 640 in the south, besides cfg, BIST and credit returns.
      - about 670
      - 625
      - 469
-   * - south, 42 um
+   * - south, 47.5 um
      - about 640
-     - 292 (14 um channel only)
-     - 656
+     - 406 (19.5 um channel only)
+     - 742
 
 In the north band about 12 of the 32 crossing lanes are longer than 450 um and
 take M6 (about 250 wires on 469 tracks), and the other 20 take M4 (about 420
-wires on 625 tracks). In the south band the channel's 292 M4 tracks would not
-hold the 400 wires of the 20 shorter lanes, so most south lanes at the middle
+wires on 625 tracks). In the south band the channel's 406 M4 tracks would not
+hold the 400 wires of the 20 shorter lanes besides the ports' own wiring, so most south lanes at the middle
 run on M6 over the SRAMs and the channel takes what it can. Power straps, pin
 access and the other top signals come out of these tracks, and the first full
 global route of the top must show no overflow.

@@ -222,3 +222,35 @@ Area is standard-cell area without the SRAMs and tiles.
      - 2 routed, 634 after the ECO
      - 32,156
      - 011-top-grid-and-slew
+   * - 11, south band of 47.52 um, scan budget at the tiles, slew ECO by
+       SLVT swaps (make flow)
+     - bfe
+     - routed, ECO, GDS, signed off in groups
+     - -92.8 (flow), -106.4 (sign-off)
+     - -13,719
+     - +6.2 (flow), -12.4 (sign-off)
+     - 0
+     - 0
+     - 31,332
+     - 012-top-south-band
+   * - 12, as 11 with M7 straps at 5.4 um, 0.216 um SRAM straps and hold
+       ends one corner a session (make flow)
+     - bfe
+     - routed, ECO, GDS, signed off in groups
+     - -77.0 (flow), -81.9 (sign-off)
+     - -21,163
+     - +0.9 (flow), +1.7 (sign-off)
+     - 0
+     - 0
+     - 32,950
+     - 012-top-south-band
+   * - 13, as 12 with M5 straps at 2.7 um (not kept)
+     - bfe
+     - routed
+     - -365.0
+     - -129,086
+     - +0.7
+     - 0
+     - 0
+     - n/a
+     - 012-top-south-band
