@@ -76,13 +76,63 @@ estimate_parasitics -global_routing
 report_step 6_1_global
 
 # Repair on global routes
-# Slew repair here puts about 24,000 buffers on nets that it judges long or
-# too slow into the tiles, and costs about 80 ps of setup. Left to the
-# routed wires instead, the limits were not mended, because every round of
-# repair that did not also close the router's violations was undone: 995
-# pins stayed over the slew limit.
+# Slew repair over the whole design here put 19,851 buffers on 18,388 nets
+# (run 12), nearly all of them nets into or over the tiles that broke no
+# limit but that the repair wanted with sharper edges: it strung the long
+# lanes with a buffer every 17 to 50 um (850 to 900 ps/mm against 335 for
+# well spaced repeaters) and took setup from -61.5 to -757 ps, of which
+# timing repair won back all but 97 ps. Only 10 nets break a limit on the
+# global routes: high-fanout test and BIST selects whose trees the earlier
+# repairs took away. So every other signal net is held while slew repair
+# runs, and timing repair alone buffers the rest. Left to the routed wires
+# instead, the limits were not mended, because every round of repair that
+# did not also close the router's violations was undone (995 pins stayed
+# over the slew limit).
+proc repair_limit_violators {report} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+  set channel [open $report]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set free [dict create]
+  foreach line $lines {
+    if {![string match "*(VIOLATED)*" $line]} {
+      continue
+    }
+    # Names may come with their brackets escaped
+    set name [lindex [split [string trim $line]] 0]
+    set bterm [[ord::get_db_block] findBTerm [string map {\\ ""} $name]]
+    if {$bterm ne "NULL"} {
+      dict set free [[$bterm getNet] getName] 1
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      set pin [sta::find_pin [string map {\\ ""} $name]]
+    }
+    if {$pin eq "" || $pin eq "NULL"} {
+      error "limit report: no pin $name"
+    }
+    set net [sta::sta_to_db_net [$pin net]]
+    if {$net ne "NULL"} {
+      dict set free [$net getName] 1
+    }
+  }
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $free [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  puts "slew repair on global routes: [dict size $free] nets over a limit, [llength $held] held"
+  repair_design
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
 global_route -start_incremental
-repair_design
+repair_limit_violators $::env(RESULTS)/6_1_global_violators.rpt
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 
