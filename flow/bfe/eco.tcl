@@ -38,6 +38,195 @@ proc report_step {stage} {
 extract_for_timing $rules
 report_step 7_eco_start
 
+# Setup on the routed wires
+# Sign-off read setup up to 15.2 ps under the flow's timer: -20.2 against
+# -5.0 ps on the admission path of run 14 before the steps below, hence a
+# margin of 20 ps. Each end whose setup slack is under the margin gets the
+# SLVT twin of every logic cell and buffer on its worst path. A twin has the same
+# footprint and pins, so the wires stay as they are. Where the end's hold
+# slack then falls under the hold margin, the path's cells go back.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set setup_margin 20.0
+set setup_hold_margin 5.0
+set setup_ends 0
+set setup_swaps 0
+set setup_undone 0
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $setup_margin] {
+  set end [get_property $path endpoint]
+  set hold_before [get_property $end slack_min]
+  set swaps {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master getType] ne "CORE"
+        || ![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> cell]} {
+      continue
+    }
+    set twin [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
+    if {$twin ne "NULL" && [$inst swapMaster $twin]} {
+      lappend swaps $inst $master
+    }
+  }
+  if {[llength $swaps] == 0} {
+    continue
+  }
+  set hold [get_property $end slack_min]
+  if {$hold ne "INF" && $hold < $setup_hold_margin && $hold < $hold_before - 0.05} {
+    foreach {inst master} $swaps {
+      $inst swapMaster $master
+    }
+    incr setup_undone
+    continue
+  }
+  incr setup_ends
+  incr setup_swaps [expr {[llength $swaps] / 2}]
+}
+puts [format "setup: %d ends, %d cells swapped to SLVT, %d ends left for their hold; worst setup now %.1f ps" \
+  $setup_ends $setup_swaps $setup_undone [sta::worst_slack -max]]
+
+# Only the cells that the steps below add move, and the router joins them
+# to the rest
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+
+# Useful skew at the last setup misses
+# A register whose input still misses setup takes its clock through one
+# more buffer beside it, where its outputs have the setup to spare and its
+# inputs the hold: in the session's functional timing, and in the lists of
+# the stage before, every mode at each corner, by the buffer's delay there
+# and the hold margin. The setup margin is the one above.
+set skew_cell BUFx2_ASAP7_75t_L
+# A skew buffer delays the clock by about 16 ps at SS and 10 ps at FF
+# (trials on run 14). The count of buffers takes 15 ps each; the checks allow 20
+# ps each at SS for the register's outputs and 12 ps at FF for its inputs.
+set skew_gain 15.0
+set skew_delay [dict create slow 20.0 fast 12.0]
+set skew_most 3
+set skew_hold_margin 5.0
+set listed [dict create]
+foreach file $::env(TEST_ENDS) {
+  if {![regexp {_(slow|fast)\.txt$} $file -> corner]} {
+    error "hold list $file names no corner"
+  }
+  set channel [open $file]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {[string match #* $line]} {
+      continue
+    }
+    lassign $line name slack
+    set key [list $name $corner]
+    if {![dict exists $listed $key] || $slack < [dict get $listed $key]} {
+      dict set listed $key $slack
+    }
+  }
+  close $channel
+}
+# How much hold a pin lacks for a clock that comes later by the skew
+# buffer's delay and the margin, by the lists and this session's timing
+proc skew_hold_short {listed sta_pin pin skew_delay count margin} {
+  set short 0.0
+  foreach corner {slow fast} {
+    set key [list $sta_pin $corner]
+    if {[dict exists $listed $key]} {
+      set need [expr {$count * [dict get $skew_delay $corner] + $margin}]
+      set short [expr {max($short, $need - [dict get $listed $key])}]
+    }
+  }
+  set hold [get_property $pin slack_min]
+  if {$hold ne "INF"} {
+    set short [expr {max($short, $count * [dict get $skew_delay fast] + $margin - $hold)}]
+  }
+  return $short
+}
+set buffer_delay 12.0
+set skew_touched {}
+set skew_scan_buffers 0
+set skew_moved 0
+set skew_buffers 0
+set skew_left 0
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $setup_margin] {
+  set end [get_property $path endpoint]
+  set setup [get_property $path slack]
+  set inst [$block findInst [get_full_name [get_property $end instance]]]
+  if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set name [$inst getName]
+  set clock_term [$inst findITerm CLK]
+  set output_term [$inst findITerm QN]
+  if {$clock_term eq "NULL" || $output_term eq "NULL"} {
+    continue
+  }
+  # The lists name pins as the timer does, without escapes. The scan input
+  # matters only for hold, so where it lacks hold it gets buffers of its
+  # own; an input that lacks hold keeps the register's clock as it is.
+  set sta_name [get_full_name [get_property $end instance]]
+  set output_setup [get_property [get_pins $name/QN] slack_max]
+  set input_hold [get_property [get_pins $name/D] slack_min]
+  # As many buffers as the margin asks, or as fit
+  set ok 0
+  for {set count [expr {min($skew_most, int(ceil(($setup_margin - $setup) / $skew_gain)))}]} {$count > 0} {incr count -1} {
+    if {($output_setup eq "INF" || $output_setup > $count * [dict get $skew_delay slow] + $setup_margin)
+        && [skew_hold_short $listed $sta_name/D [get_pins $name/D] $skew_delay $count $skew_hold_margin] <= 0} {
+      set ok 1
+      break
+    }
+  }
+  if {!$ok} {
+    incr skew_left
+    continue
+  }
+  set scan_short [skew_hold_short $listed $sta_name/SI [get_pins $name/SI] $skew_delay $count $skew_hold_margin]
+  if {$scan_short > 0} {
+    set scan_term [$inst findITerm SI]
+    lappend skew_touched [$scan_term getNet]
+    lassign [$inst getLocation] x y
+    set load [get_full_name [get_pins $name/SI]]
+    for {set index 0} {$index < int(ceil($scan_short / $buffer_delay))} {incr index} {
+      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $load] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name hold_scan -net_name hold_scan]
+      set load [get_full_name $buffer]/A
+      incr skew_scan_buffers
+    }
+    lappend skew_touched [$scan_term getNet]
+  }
+  set leaf [$clock_term getNet]
+  lassign [$inst getLocation] x y
+  set load [get_full_name [get_pins $name/CLK]]
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [insert_buffer -buffer_cell $skew_cell -load_pins [list $load] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name skew_clock -net_name skew_clock]
+    set load [get_full_name $buffer]/A
+  }
+  set new_setup [get_property $end slack_max]
+  set new_output [get_property [get_pins $name/QN] slack_max]
+  set new_hold [get_property [get_pins $name/D] slack_min]
+  puts [format "skew: %s setup %.1f -> %.1f ps, its outputs %.1f -> %.1f, hold %.1f -> %.1f, scan input hold %.1f" \
+    $name $setup $new_setup $output_setup $new_output $input_hold $new_hold [get_property [get_pins $name/SI] slack_min]]
+  lappend skew_touched $leaf [$clock_term getNet]
+  incr skew_moved
+  incr skew_buffers $count
+}
+puts "skew: $skew_moved registers clocked later through $skew_buffers buffers, $skew_scan_buffers buffers ahead of their scan inputs, $skew_left left"
+
 # Hold in every mode, one corner at a time
 # Scan steps between the cfg side and the core side of the register port
 # are timed for hold only in shift and capture, where both sides take group
@@ -66,15 +255,7 @@ foreach file $::env(TEST_ENDS) {
   close $channel
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-global_route -start_incremental
-set touched {}
+set touched $skew_touched
 set hold_ends 0
 dict for {name slack} $short {
   # A port's name also finds its pin on the top instance
@@ -85,6 +266,9 @@ dict for {name slack} $short {
   }
   if {$pin eq "" && $port eq ""} {
     puts "hold: $name not found"
+    continue
+  }
+  if {$slack >= $margin} {
     continue
   }
   set end [expr {$pin eq "" ? $port : $pin}]
@@ -107,13 +291,13 @@ dict for {name slack} $short {
     set load [get_full_name $pin]
     for {set index 0} {$index < $count} {incr index} {
       set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $load] -location $location \
-        -buffer_name test_hold -net_name test_hold]
+        -buffer_name hold_test -net_name hold_test]
       set load [get_full_name $buffer]/A
     }
   } else {
     for {set index 0} {$index < $count} {incr index} {
       set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $port] \
-        -buffer_name test_hold -net_name test_hold]
+        -buffer_name hold_test -net_name hold_test]
       lappend touched [sta::sta_to_db_net [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]]
     }
   }
@@ -122,51 +306,85 @@ dict for {name slack} $short {
 puts "hold: $hold_ends ends buffered"
 
 # Slew on the routed wires
-# The nets over the slew limit are those that the router took round the
-# SRAM pairs, some of them through the north band. A stronger or an added
-# buffer had to be placed and its nets routed again, which left the
-# router 634 violations over port 4's SRAM pair (run 10), and 1,757 with
-# the swaps alone. Each driver gets its SLVT twin instead, which has the
-# same footprint and pins, so the wires stay as they are.
+# The flow's timer reads slews on long resistive nets far under sign-off's:
+# at reorder clock gates' enables, on a net of 18 loads and 250 um that a
+# BUFx2 drove, 205 ps where sign-off read 471 ps (run 14). Every net with a
+# pin over 60% of the 320 ps limit in the flow's view, of which there are
+# a few dozen pins, is repaired to that mark, with every other net held,
+# and routed again. Their drivers may grow, so they are free to move. The
+# functional constraints hold the scan enables constant, so their ports
+# are freed here as in the layout stages.
+free_scan_ports
+set slew_limit 320.0
+set_max_transition [expr {0.6 * $slew_limit}] [current_design]
 set slew_report $::env(RESULTS)/7_eco_slew_start.rpt
-report_check_types -max_slew -violators > $slew_report
-set slew_drivers {}
+report_check_types -max_slew -max_capacitance -violators > $slew_report
+set slew_nets [dict create]
 set channel [open $slew_report]
 foreach line [split [read $channel] \n] {
-  if {[llength $line] < 4 || ![string match *VIOLATED* $line]} {
+  if {![string match *VIOLATED* $line]} {
     continue
   }
-  set pin [sta::find_pin [lindex $line 0]]
-  if {$pin eq ""} {
-    puts "slew: pin [lindex $line 0] not found"
+  set name [lindex [split [string trim $line]] 0]
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    set bterm [$block findBTerm [string map {\\ ""} $name]]
+    if {$bterm eq "NULL"} {
+      error "slew: no pin or port $name"
+    }
+    dict set slew_nets [[$bterm getNet] getName] 1
     continue
   }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
-    continue
-  }
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    dict set slew_drivers [get_full_name [get_property $driver instance]] 1
+  set net [sta::sta_to_db_net [$pin net]]
+  if {$net ne "NULL"} {
+    dict set slew_nets [$net getName] 1
   }
 }
 close $channel
-set slew_swapped 0
-foreach name [dict keys $slew_drivers] {
-  set inst [$block findInst $name]
-  set master [[$inst getMaster] getName]
-  if {[$inst isDoNotTouch] || ![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> cell]} {
+set slew_held {}
+set slew_drivers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
     continue
   }
-  set twin [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
-  if {$twin ne "NULL" && [$inst swapMaster $twin]} {
-    incr slew_swapped
+  if {[dict exists $slew_nets [$net getName]]} {
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+        if {[$driver getPlacementStatus] eq "LOCKED"} {
+          $driver setPlacementStatus PLACED
+        }
+        lappend slew_drivers $driver [[$driver getMaster] getName]
+      }
+    }
+    lappend touched $net
+  } else {
+    $net setDoNotTouch 1
+    lappend slew_held $net
   }
 }
+repair_design
+foreach net $slew_held {
+  $net setDoNotTouch 0
+}
+set slew_resized 0
+foreach {driver master} $slew_drivers {
+  if {[[$driver getMaster] getName] ne $master} {
+    incr slew_resized
+    foreach term [$driver getITerms] {
+      if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
+        lappend touched [$term getNet]
+      }
+    }
+  }
+}
+set_max_transition $slew_limit [current_design]
 report_check_types -max_slew -violators > $::env(RESULTS)/7_eco_slew.rpt
 set channel [open $::env(RESULTS)/7_eco_slew.rpt]
 set slew_left [regexp -all {VIOLATED} [read $channel]]
 close $channel
-puts "slew: $slew_swapped drivers swapped to SLVT, $slew_left pins over the limit"
+puts "slew: [dict size $slew_nets] nets over 60% of the limit repaired, $slew_resized drivers resized, $slew_left pins over the limit"
+set_case_analysis 0 [get_ports {scan_en0 scan_en1 scan_en2 scan_en3 scan_in[*]}]
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

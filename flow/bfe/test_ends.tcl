@@ -10,8 +10,10 @@ set ::clock_tree_built 1
 read_sdc $::env(TEST_SDC)
 extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-# Every end short of the ECO's hold margin, with its worst slack in ps
-set margin 5.0
+# Every end under 40 ps of hold, with its worst slack in ps. The ECO
+# buffers those short of its hold margin, and moves no register's clock
+# later where its inputs have too little.
+set margin 40.0
 set channel [open $::env(TEST_ENDS) w]
 puts $channel "# hold ends of [file tail $::env(TEST_SDC)] at $corner under $margin ps"
 set count 0
