@@ -25,6 +25,14 @@ PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > 
 VIEW_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -threads $(THREADS) -exit \
   -log $(2) $(1) > /dev/null 2>&1 || { tail -n 30 $(2); exit 1; }
 
+# Hold lists of the top's ECO: OpenROAD's own extraction and timer read
+# hold as the sign-off does (-23.6 ps at a tile's scan input in shift at
+# FF), where laypnr's timer read +13.0 ps on the same routed design. Two
+# threads a session, since six run in two rounds of three.
+# $(1) script, $(2) log
+STA_RUN = $(VIEWER) -no_init -no_splash -threads 2 -exit -log $(2) $(1) > /dev/null 2>&1 \
+  || { tail -n 30 $(2); exit 1; }
+
 # Simulator commands, run inside the run folder. $(1) top module, $(2)
 # sources and options, $(3) seconds allowed. The event-driven run is four
 # state, the compiled one two state.
