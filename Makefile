@@ -236,10 +236,12 @@ route-bfe: cts-bfe
 	  $(bfe_env) $(call PNR_RUN,$(FLOW_DIR)/bfe/route.tcl,$(BFE)/6_route.log))
 
 # Hold ends of every mode on the routed database for the ECO, one mode and
-# corner a session. With both corners loaded
-# the reference registers of the port budgets came out other than
-# sign-off's, which then found input hold misses of up to 12 ps at FF
-# that the flow had not seen (run 11).
+# corner a session. With both corners loaded the reference registers of
+# the port budgets came out other than sign-off's, which then found input
+# hold misses of up to 12 ps at FF that the flow had not seen (run 11).
+# They are timed in OpenROAD from a DEF of the database, since the layout
+# tool's timer read hold up to 36 ps better than the sign-off (run 14):
+# the three modes of a corner side by side.
 HOLD_MODES := func shift capture
 HOLD_CORNERS := slow fast
 TEST_ENDS := $(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(BFE)/7_test_ends_$(mode)_$(corner).txt))
@@ -247,12 +249,16 @@ TEST_ENDS := $(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(BFE
 test-ends-bfe: route-bfe
 	$(call stage,$(BFE)/7_test_ends.sha1, \
 	  $(BFE)/6_route.odb $(BFE_MACRO_LEFS) $(BFE_VIEWS) $(BFE_SDC_FILES) \
-	  $(foreach mode,$(HOLD_MODES),constraints/bfe/$(mode).sdc) $(FLOW_DIR)/bfe/test_ends.tcl $(LAYOUT_COMMON), \
+	  $(foreach mode,$(HOLD_MODES),constraints/bfe/$(mode).sdc) $(FLOW_DIR)/bfe/route_def.tcl \
+	  $(FLOW_DIR)/bfe/test_ends.tcl $(LAYOUT_COMMON), \
 	  $(SLOW_LIBS) $(FAST_LIBS), \
 	  $(TEST_ENDS), \
-	  $(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(bfe_env) TEST_SDC=constraints/bfe/$(mode).sdc \
-	    TEST_CORNER=$(corner) TEST_ENDS=$(BFE)/7_test_ends_$(mode)_$(corner).txt \
-	    $(call PNR_RUN,$(FLOW_DIR)/bfe/test_ends.tcl,$(BFE)/7_test_ends_$(mode)_$(corner).log) &&)) true)
+	  $(bfe_env) $(call PNR_RUN,$(FLOW_DIR)/bfe/route_def.tcl,$(BFE)/7_route_def.log) && \
+	  $(foreach corner,$(HOLD_CORNERS),pids=""; \
+	    $(foreach mode,$(HOLD_MODES),( $(bfe_env) TEST_SDC=constraints/bfe/$(mode).sdc \
+	      TEST_CORNER=$(corner) TEST_ENDS=$(BFE)/7_test_ends_$(mode)_$(corner).txt \
+	      $(call STA_RUN,$(FLOW_DIR)/bfe/test_ends.tcl,$(BFE)/7_test_ends_$(mode)_$(corner).log) ) & pids="$$pids $$!";) \
+	    for pid in $$pids; do wait $$pid || exit 1; done;) rm -f $(BFE)/6_route.def)
 
 # ECO on the routed database, fill, and the database, netlist and GDS that
 # sign-off reads

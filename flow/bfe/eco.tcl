@@ -234,8 +234,9 @@ puts "skew: $skew_moved registers clocked later through $skew_buffers buffers, $
 # budgets count from a reference register that sign-off chooses with one
 # corner loaded, so the ends are listed that way too. Each end that misses
 # the margin in a mode at SS or FF gets a buffer ahead of it for every 12
-# ps it is short, unless that would cost its functional setup. Only the
-# new buffers move, and the router joins them to the rest.
+# ps it is short, unless that would cost its functional setup: a buffer
+# takes up to 35 ps at SS, where 24 ps left ingress ends at -6.2 ps (run
+# 14). Only the new buffers move, and the router joins them to the rest.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set margin 5.0
@@ -274,7 +275,7 @@ dict for {name slack} $short {
   set end [expr {$pin eq "" ? $port : $pin}]
   set setup [get_property $end slack_max]
   set count [expr {int(ceil(($margin - $slack) / $buffer_delay))}]
-  if {$setup ne "INF" && $setup < 2 * $count * $buffer_delay + $margin} {
+  if {$setup ne "INF" && $setup < 3 * $count * $buffer_delay + $margin} {
     puts [format "hold: %s left at %.1f ps, its setup slack is %.1f ps" $name $slack $setup]
     continue
   }

@@ -1,14 +1,37 @@
-# Core top: hold ends of one mode at one corner on the routed database
+# Core top: hold ends of one mode at one corner on the routed design, in
+# OpenROAD from the DEF that route_def.tcl writes. OpenROAD's extraction
+# and timer read hold as the sign-off does, where the layout tool's read up
+# to 36 ps better on long wires (run 14).
 
 source $::env(FLOW_DIR)/common/kit.tcl
 
 set corner $::env(TEST_CORNER)
 read_kit $corner [list $::env(SRAM_LEF) $::env(PLANE_RESULTS)/plane.lef] \
   [list $::env(SRAM_LIB) $::env(PLANE_RESULTS)/plane_$corner.lib]
-read_db $::env(RESULTS)/6_route.odb
+read_def $::env(RESULTS)/6_route.def
 set ::clock_tree_built 1
 read_sdc $::env(TEST_SDC)
-extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# The technology LEF gives the cuts no resistance: they take the values of
+# the platform's wire settings
+set cuts 0
+set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> layer kohms]} {
+    [[ord::get_db_tech] findLayer $layer] setResistance [expr {1000.0 * $kohms}]
+    incr cuts
+  }
+}
+close $channel
+if {$cuts == 0} {
+  error "setRC.tcl: no cut resistance"
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $::env(TEST_ENDS).spef
+write_spef $spef
+read_spef $spef
+file delete $spef
 
 # Every end under 40 ps of hold, with its worst slack in ps. The ECO
 # buffers those short of its hold margin, and moves no register's clock
