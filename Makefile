@@ -245,6 +245,8 @@ route-bfe: cts-bfe
 HOLD_MODES := func shift capture
 HOLD_CORNERS := slow fast
 TEST_ENDS := $(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(BFE)/7_test_ends_$(mode)_$(corner).txt))
+TEST_SETUP := $(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(BFE)/7_setup_ends_$(mode)_$(corner).txt))
+TEST_SLEW := $(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(BFE)/7_slew_pins_$(mode)_$(corner).txt))
 
 test-ends-bfe: route-bfe
 	$(call stage,$(BFE)/7_test_ends.sha1, \
@@ -252,11 +254,12 @@ test-ends-bfe: route-bfe
 	  $(foreach mode,$(HOLD_MODES),constraints/bfe/$(mode).sdc) $(FLOW_DIR)/bfe/route_def.tcl \
 	  $(FLOW_DIR)/bfe/test_ends.tcl $(LAYOUT_COMMON), \
 	  $(SLOW_LIBS) $(FAST_LIBS), \
-	  $(TEST_ENDS), \
+	  $(TEST_ENDS) $(TEST_SETUP) $(TEST_SLEW), \
 	  $(bfe_env) $(call PNR_RUN,$(FLOW_DIR)/bfe/route_def.tcl,$(BFE)/7_route_def.log) && \
 	  $(foreach corner,$(HOLD_CORNERS),pids=""; \
 	    $(foreach mode,$(HOLD_MODES),( $(bfe_env) TEST_SDC=constraints/bfe/$(mode).sdc \
 	      TEST_CORNER=$(corner) TEST_ENDS=$(BFE)/7_test_ends_$(mode)_$(corner).txt \
+	      TEST_SETUP=$(BFE)/7_setup_ends_$(mode)_$(corner).txt TEST_SLEW=$(BFE)/7_slew_pins_$(mode)_$(corner).txt \
 	      $(call STA_RUN,$(FLOW_DIR)/bfe/test_ends.tcl,$(BFE)/7_test_ends_$(mode)_$(corner).log) ) & pids="$$pids $$!";) \
 	    for pid in $$pids; do wait $$pid || exit 1; done;) rm -f $(BFE)/6_route.def)
 
@@ -264,11 +267,12 @@ test-ends-bfe: route-bfe
 # sign-off reads
 eco-bfe: test-ends-bfe
 	$(call stage,$(BFE)/7_eco.sha1, \
-	  $(BFE)/6_route.odb $(TEST_ENDS) $(BFE_MACRO_LEFS) $(BFE_VIEWS) $(PLANE)/final.gds $(BFE_SDC_FILES) \
+	  $(BFE)/6_route.odb $(TEST_ENDS) $(TEST_SETUP) $(TEST_SLEW) $(BFE_MACRO_LEFS) $(BFE_VIEWS) $(PLANE)/final.gds $(BFE_SDC_FILES) \
 	  $(FLOW_DIR)/bfe/eco.tcl $(BFE_COMMON), \
 	  $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE) $(CELL_GDS), \
 	  $(BFE)/final.odb $(BFE)/final.def $(BFE)/final.v $(BFE)/final.gds, \
-	  $(bfe_env) TEST_ENDS="$(TEST_ENDS)" $(call PNR_RUN,$(FLOW_DIR)/bfe/eco.tcl,$(BFE)/7_eco.log))
+	  $(bfe_env) TEST_ENDS="$(TEST_ENDS)" TEST_SETUP="$(TEST_SETUP)" TEST_SLEW="$(TEST_SLEW)" \
+	    $(call PNR_RUN,$(FLOW_DIR)/bfe/eco.tcl,$(BFE)/7_eco.log))
 
 # ---------------------------------------------------------------------------
 # Pictures of the placed layouts

@@ -40,21 +40,101 @@ report_step 7_eco_start
 
 # Setup on the routed wires
 # Sign-off read setup up to 15.2 ps under the flow's timer: -20.2 against
-# -5.0 ps on the admission path of run 14 before the steps below, hence a
-# margin of 20 ps. Each end whose setup slack is under the margin gets the
-# SLVT twin of every logic cell and buffer on its worst path. A twin has the same
-# footprint and pins, so the wires stay as they are. Where the end's hold
-# slack then falls under the hold margin, the path's cells go back.
+# -5.0 ps on the admission path of run 14 before the steps below. The
+# stage before lists every end under 100 ps as OpenROAD reads it, which is
+# as sign-off reads it, and the steps below take each end's slack as that
+# reading plus what this session's timer reads it to have gained since
+# the start. Each end under the margin by that gets the SLVT twin of every
+# logic cell and buffer on its worst path. A twin has the same footprint
+# and pins, so the wires stay as they are. Where the end's hold slack then
+# falls under the hold margin, the path's cells go back.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set setup_margin 20.0
+set setup_margin 10.0
 set setup_hold_margin 5.0
+
+# An end by its name: a port, or a pin
+proc end_object {name} {
+  set port [get_ports -quiet $name]
+  if {$port ne ""} {
+    return $port
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    return ""
+  }
+  return $pin
+}
+set listed_setup [dict create]
+foreach file $::env(TEST_SETUP) {
+  set channel [open $file]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {[string match #* $line]} {
+      continue
+    }
+    lassign $line name slack
+    if {![dict exists $listed_setup $name] || $slack < [dict get $listed_setup $name]} {
+      dict set listed_setup $name $slack
+    }
+  }
+  close $channel
+}
+# Ends under the margin, worst first, with the session's slack at the start
+set setup_list {}
+dict for {name slack} $listed_setup {
+  if {$slack < $setup_margin} {
+    lappend setup_list [list $name $slack]
+  }
+}
+set setup_list [lsort -real -index 1 $setup_list]
+set setup_start [dict create]
+dict for {name slack} $listed_setup {
+  set end [end_object $name]
+  if {$end eq ""} {
+    error "setup list: no port or pin $name"
+  }
+  dict set setup_start $name [get_property $end slack_max]
+}
+# An end's setup now; one that the lists leave out had 100 ps or more
+proc setup_now {name} {
+  global listed_setup setup_start
+  if {![dict exists $listed_setup $name]} {
+    return 100.0
+  }
+  set now [get_property [end_object $name] slack_max]
+  return [expr {[dict get $listed_setup $name] + $now - [dict get $setup_start $name]}]
+}
+puts "setup: [llength $setup_list] ends under $setup_margin ps in the lists"
+
+# Hold as the lists read it, every mode at each corner
+set listed [dict create]
+foreach file $::env(TEST_ENDS) {
+  if {![regexp {_(slow|fast)\.txt$} $file -> corner]} {
+    error "hold list $file names no corner"
+  }
+  set channel [open $file]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {[string match #* $line]} {
+      continue
+    }
+    lassign $line name slack
+    set key [list $name $corner]
+    if {![dict exists $listed $key] || $slack < [dict get $listed $key]} {
+      dict set listed $key $slack
+    }
+  }
+  close $channel
+}
 set setup_ends 0
 set setup_swaps 0
 set setup_undone 0
-foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max $setup_margin] {
-  set end [get_property $path endpoint]
+foreach item $setup_list {
+  set name [lindex $item 0]
+  set end [end_object $name]
+  set path [lindex [find_timing_paths -path_delay max -to $end -group_path_count 1] 0]
+  if {$path eq ""} {
+    continue
+  }
   set hold_before [get_property $end slack_min]
   set swaps {}
   foreach point [get_property $path points] {
@@ -79,8 +159,20 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
   if {[llength $swaps] == 0} {
     continue
   }
+  # The twins also shorten the path's early side, in every mode: the
+  # listed hold is taken to lose what this session reads it to lose
   set hold [get_property $end slack_min]
-  if {$hold ne "INF" && $hold < $setup_hold_margin && $hold < $hold_before - 0.05} {
+  set undo [expr {$hold ne "INF" && $hold < $setup_hold_margin && $hold < $hold_before - 0.05}]
+  if {!$undo && $hold ne "INF" && $hold_before ne "INF"} {
+    foreach corner {slow fast} {
+      set key [list $name $corner]
+      if {[dict exists $listed $key] && [dict get $listed $key] - ($hold_before - $hold) < $setup_hold_margin
+          && $hold < $hold_before - 0.05} {
+        set undo 1
+      }
+    }
+  }
+  if {$undo} {
     foreach {inst master} $swaps {
       $inst swapMaster $master
     }
@@ -90,7 +182,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
   incr setup_ends
   incr setup_swaps [expr {[llength $swaps] / 2}]
 }
-puts [format "setup: %d ends, %d cells swapped to SLVT, %d ends left for their hold; worst setup now %.1f ps" \
+puts [format "setup: %d ends, %d cells swapped to SLVT, %d ends left for their hold; worst setup in this session %.1f ps" \
   $setup_ends $setup_swaps $setup_undone [sta::worst_slack -max]]
 
 # Only the cells that the steps below add move, and the router joins them
@@ -109,7 +201,7 @@ global_route -start_incremental
 # more buffer beside it, where its outputs have the setup to spare and its
 # inputs the hold: in the session's functional timing, and in the lists of
 # the stage before, every mode at each corner, by the buffer's delay there
-# and the hold margin. The setup margin is the one above.
+# and the hold margin. Slack and margin are those of the step above.
 set skew_cell BUFx2_ASAP7_75t_L
 # A skew buffer delays the clock by about 16 ps at SS and 10 ps at FF
 # (trials on run 14). The count of buffers takes 15 ps each; the checks allow 20
@@ -118,24 +210,6 @@ set skew_gain 15.0
 set skew_delay [dict create slow 20.0 fast 12.0]
 set skew_most 3
 set skew_hold_margin 5.0
-set listed [dict create]
-foreach file $::env(TEST_ENDS) {
-  if {![regexp {_(slow|fast)\.txt$} $file -> corner]} {
-    error "hold list $file names no corner"
-  }
-  set channel [open $file]
-  foreach line [split [string trim [read $channel]] \n] {
-    if {[string match #* $line]} {
-      continue
-    }
-    lassign $line name slack
-    set key [list $name $corner]
-    if {![dict exists $listed $key] || $slack < [dict get $listed $key]} {
-      dict set listed $key $slack
-    }
-  }
-  close $channel
-}
 # How much hold a pin lacks for a clock that comes later by the skew
 # buffer's delay and the margin, by the lists and this session's timing
 proc skew_hold_short {listed sta_pin pin skew_delay count margin} {
@@ -159,10 +233,13 @@ set skew_scan_buffers 0
 set skew_moved 0
 set skew_buffers 0
 set skew_left 0
-foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max $setup_margin] {
-  set end [get_property $path endpoint]
-  set setup [get_property $path slack]
+foreach item $setup_list {
+  set list_name [lindex $item 0]
+  set setup [setup_now $list_name]
+  if {$setup >= $setup_margin || ![string match */D $list_name]} {
+    continue
+  }
+  set end [end_object $list_name]
   set inst [$block findInst [get_full_name [get_property $end instance]]]
   if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [[$inst getMaster] getType] ne "CORE"} {
     continue
@@ -216,7 +293,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
       -buffer_name skew_clock -net_name skew_clock]
     set load [get_full_name $buffer]/A
   }
-  set new_setup [get_property $end slack_max]
+  set new_setup [setup_now $list_name]
   set new_output [get_property [get_pins $name/QN] slack_max]
   set new_hold [get_property [get_pins $name/D] slack_min]
   puts [format "skew: %s setup %.1f -> %.1f ps, its outputs %.1f -> %.1f, hold %.1f -> %.1f, scan input hold %.1f" \
@@ -234,13 +311,18 @@ puts "skew: $skew_moved registers clocked later through $skew_buffers buffers, $
 # budgets count from a reference register that sign-off chooses with one
 # corner loaded, so the ends are listed that way too. Each end that misses
 # the margin in a mode at SS or FF gets a buffer ahead of it for every 12
-# ps it is short, unless that would cost its functional setup: a buffer
-# takes up to 35 ps at SS, where 24 ps left ingress ends at -6.2 ps (run
-# 14). Only the new buffers move, and the router joins them to the rest.
+# ps it is short, unless that would cost its setup as the lists read it
+# (24 ps a buffer by the layout tool's timer left ingress ends at -6.2 ps
+# in run 14). Only the new buffers move, and the router joins them to the
+# rest.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set margin 5.0
 set buffer_delay 12.0
+# A BUFx2 takes about 31.6 ps at SS by its table at small slew and load,
+# 33 ps with the late derate; setup keeps 2 ps beside it
+set buffer_setup 33.0
+set buffer_setup_margin 2.0
 set short {}
 foreach file $::env(TEST_ENDS) {
   set channel [open $file]
@@ -273,9 +355,22 @@ dict for {name slack} $short {
     continue
   }
   set end [expr {$pin eq "" ? $port : $pin}]
+  # An end that the setup lists leave out has 100 ps or more, or none at
+  # all where this session reads it unconstrained, as scan inputs in func
   set setup [get_property $end slack_max]
+  if {[dict exists $listed_setup $name]} {
+    set setup [setup_now $name]
+  } elseif {$setup ne "INF"} {
+    set setup [expr {max(100.0, $setup)}]
+  }
+  # As many buffers as the margin asks; where setup cannot pay for them,
+  # as few as reach zero, if setup pays for those
   set count [expr {int(ceil(($margin - $slack) / $buffer_delay))}]
-  if {$setup ne "INF" && $setup < 3 * $count * $buffer_delay + $margin} {
+  set least [expr {max(1, int(ceil((0.5 - $slack) / $buffer_delay)))}]
+  while {$setup ne "INF" && $count > $least && $setup < $count * $buffer_setup + $buffer_setup_margin} {
+    incr count -1
+  }
+  if {$setup ne "INF" && $setup < $count * $buffer_setup + $buffer_setup_margin} {
     puts [format "hold: %s left at %.1f ps, its setup slack is %.1f ps" $name $slack $setup]
     continue
   }
@@ -309,12 +404,14 @@ puts "hold: $hold_ends ends buffered"
 # Slew on the routed wires
 # The flow's timer reads slews on long resistive nets far under sign-off's:
 # at reorder clock gates' enables, on a net of 18 loads and 250 um that a
-# BUFx2 drove, 205 ps where sign-off read 471 ps (run 14). Every net with a
-# pin over 60% of the 320 ps limit in the flow's view, of which there are
-# a few dozen pins, is repaired to that mark, with every other net held,
-# and routed again. Their drivers may grow, so they are free to move. The
-# functional constraints hold the scan enables constant, so their ports
-# are freed here as in the layout stages.
+# BUFx2 drove, 205 ps where sign-off read 471 ps, and 326 ps on another
+# that the flow read under 192 ps (run 14). Every net with a pin over 60%
+# of the 320 ps limit in the flow's view, or over 90% in the lists of the
+# stage before, which OpenROAD reads as sign-off does, is repaired with
+# every other net held, and routed again: to 60% in the flow's view, or to
+# 40% where the lists name a net. Their drivers may grow, so they are free
+# to move. The functional constraints hold the scan enables constant, so
+# their ports are freed here as in the layout stages.
 free_scan_ports
 set slew_limit 320.0
 set_max_transition [expr {0.6 * $slew_limit}] [current_design]
@@ -342,6 +439,34 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
+set slew_listed 0
+foreach file $::env(TEST_SLEW) {
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    set name [lindex [split [string trim $line]] 0]
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "slew list $file: no pin or port $name"
+      }
+      set net [$bterm getNet]
+    } else {
+      set net [sta::sta_to_db_net [$pin net]]
+    }
+    if {$net ne "NULL" && ![dict exists $slew_nets [$net getName]]} {
+      dict set slew_nets [$net getName] 1
+      incr slew_listed
+    }
+  }
+  close $channel
+}
+if {$slew_listed > 0} {
+  set_max_transition [expr {0.4 * $slew_limit}] [current_design]
+}
 set slew_held {}
 set slew_drivers {}
 foreach net [$block getNets] {
@@ -384,7 +509,7 @@ report_check_types -max_slew -violators > $::env(RESULTS)/7_eco_slew.rpt
 set channel [open $::env(RESULTS)/7_eco_slew.rpt]
 set slew_left [regexp -all {VIOLATED} [read $channel]]
 close $channel
-puts "slew: [dict size $slew_nets] nets over 60% of the limit repaired, $slew_resized drivers resized, $slew_left pins over the limit"
+puts "slew: [dict size $slew_nets] nets repaired, $slew_listed of them from the lists, $slew_resized drivers resized, $slew_left pins over the limit"
 set_case_analysis 0 [get_ports {scan_en0 scan_en1 scan_en2 scan_en3 scan_in[*]}]
 detailed_placement
 foreach inst $locked {

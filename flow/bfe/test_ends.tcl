@@ -1,7 +1,8 @@
-# Core top: hold ends of one mode at one corner on the routed design, in
-# OpenROAD from the DEF that route_def.tcl writes. OpenROAD's extraction
-# and timer read hold as the sign-off does, where the layout tool's read up
-# to 36 ps better on long wires (run 14).
+# Core top: hold ends, setup ends and slew pins of one mode at one corner
+# on the routed design, in OpenROAD from the DEF that route_def.tcl writes.
+# OpenROAD's extraction and timer read hold as the sign-off does, where the
+# layout tool's read up to 36 ps better on long wires, and slew up to 2.3
+# times lower on resistive nets (run 14).
 
 source $::env(FLOW_DIR)/common/kit.tcl
 
@@ -47,3 +48,24 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
 }
 close $channel
 puts "[file tail $::env(TEST_SDC)] at $corner: $count hold ends under $margin ps"
+
+# Every end under 100 ps of setup, which the ECO's hold buffers may spend
+set setup_margin 100.0
+set channel [open $::env(TEST_SETUP) w]
+puts $channel "# setup ends of [file tail $::env(TEST_SDC)] at $corner under $setup_margin ps"
+set count 0
+foreach path [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 \
+    -slack_max $setup_margin] {
+  puts $channel [list [get_full_name [get_property $path endpoint]] [format %.1f [get_property $path slack]]]
+  incr count
+}
+close $channel
+puts "[file tail $::env(TEST_SDC)] at $corner: $count setup ends under $setup_margin ps"
+
+# Every pin over 90% of the 320 ps slew limit
+set_max_transition 288 [current_design]
+with_output_to_variable report {report_check_types -max_slew -violators}
+set channel [open $::env(TEST_SLEW) w]
+puts $channel "# slew of [file tail $::env(TEST_SDC)] at $corner: pins over 288 ps"
+puts -nonewline $channel $report
+close $channel
