@@ -11,7 +11,9 @@ TIMING_PENDING ?= signoff/pending
 RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Timing sessions run beside a layout run, at two threads each. The flat
-# top takes about 2.5 GB a session.
+# sessions and the skew check run in OpenSTA, the timer that the sign-off
+# runs in OpenROAD, where the layout tool's timer read setup and hold
+# otherwise by up to 36 ps (run 14).
 TIMING_THREADS ?= 2
 
 FLAT_SESSIONS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(mode)_$(corner)))
@@ -60,22 +62,22 @@ $(FLAT_RUNS): flat-timing-%:
 	$(call stage,$(TIMING_DIR)/flat_timing_$*.sha1, \
 	  $(call flat_inputs,$(lastword $(subst _, ,$*))) constraints/bfe/$(firstword $(subst _, ,$*)).sdc \
 	  constraints/bfe/common.sdc $(TIMING_SCRIPTS)/flat_timing.tcl, \
-	  $(call flat_libs,$(lastword $(subst _, ,$*))), \
+	  $(FLAT_STA) $(call flat_libs,$(lastword $(subst _, ,$*))), \
 	  $(TIMING_DIR)/flat_timing_$*.rpt, \
 	  rm -f $(TIMING_DIR)/flat_timing_$*.rpt; \
 	  TIMING_MODE=$(firstword $(subst _, ,$*)) \
 	  $(call flat_env,$(lastword $(subst _, ,$*)),constraints/bfe/$(firstword $(subst _, ,$*)).sdc,$(TIMING_DIR)/flat_timing_$*.rpt) \
-	  $(call PNR_RUN,$(TIMING_SCRIPTS)/flat_timing.tcl,$(TIMING_DIR)/flat_timing_$*.log))
+	  $(call FLAT_RUN,$(TIMING_SCRIPTS)/flat_timing.tcl,$(TIMING_DIR)/flat_timing_$*.log))
 
 $(SKEW_RUNS): shift-skew-%:
 	$(call stage,$(TIMING_DIR)/shift_skew_$*.sha1, \
 	  $(call flat_inputs,$*) constraints/bfe/shift.sdc constraints/bfe/common.sdc \
 	  $(TIMING_SCRIPTS)/shift_skew.tcl, \
-	  $(call flat_libs,$*), \
+	  $(FLAT_STA) $(call flat_libs,$*), \
 	  $(TIMING_DIR)/shift_skew_$*.rpt, \
 	  rm -f $(TIMING_DIR)/shift_skew_$*.rpt; \
 	  $(call flat_env,$*,constraints/bfe/shift.sdc,$(TIMING_DIR)/shift_skew_$*.rpt) \
-	  $(call PNR_RUN,$(TIMING_SCRIPTS)/shift_skew.tcl,$(TIMING_DIR)/shift_skew_$*.log))
+	  $(call FLAT_RUN,$(TIMING_SCRIPTS)/shift_skew.tcl,$(TIMING_DIR)/shift_skew_$*.log))
 
 # Every session runs, one at a time, and the summary judges them all
 flat-timing: $(flat_spef_targets)
@@ -116,7 +118,7 @@ timing-selftest:
 	rm -f $(SELFTEST_DIR)/*.rpt
 	TIMING_MODE=func TIMING_CORNER=slow SDC_FILE=$(SELFTEST_CASE)/tight.sdc \
 	  TIMING_REPORT=$(SELFTEST_DIR)/flat_timing_func_slow.rpt $(selftest_env) \
-	  $(call PNR_RUN,$(TIMING_SCRIPTS)/flat_timing.tcl,$(SELFTEST_DIR)/flat_timing_func_slow.log)
+	  $(call FLAT_RUN,$(TIMING_SCRIPTS)/flat_timing.tcl,$(SELFTEST_DIR)/flat_timing_func_slow.log)
 	! $(PYTHON) $(TIMING_SCRIPTS)/check_timing.py --pending $(SELFTEST_CASE)/pending \
 	  --flat func slow $(SELFTEST_DIR)/flat_timing_func_slow.rpt \
 	  --flat capture slow $(SELFTEST_DIR)/flat_timing_capture_slow.rpt > $(SELFTEST_DIR)/flat_timing.log
@@ -131,7 +133,7 @@ timing-selftest:
 	for corner in $(TIMING_CORNERS); do \
 	  TIMING_CORNER=$$corner SDC_FILE=$(SELFTEST_CASE)/shift.sdc \
 	  TIMING_REPORT=$(SELFTEST_DIR)/shift_skew_$$corner.rpt $(selftest_env) \
-	  $(call PNR_RUN,$(TIMING_SCRIPTS)/shift_skew.tcl,$(SELFTEST_DIR)/shift_skew_$$corner.log); \
+	  $(call FLAT_RUN,$(TIMING_SCRIPTS)/shift_skew.tcl,$(SELFTEST_DIR)/shift_skew_$$corner.log); \
 	done
 	! $(PYTHON) $(TIMING_SCRIPTS)/check_timing.py --pending $(SELFTEST_CASE)/pending \
 	  $(foreach corner,$(TIMING_CORNERS),--skew $(corner) $(SELFTEST_DIR)/shift_skew_$(corner).rpt) \
