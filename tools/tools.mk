@@ -33,10 +33,9 @@ VIEW_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -threads $(TH
 STA_RUN = $(VIEWER) -no_init -no_splash -threads 2 -exit -log $(2) $(1) > /dev/null 2>&1 \
   || { tail -n 30 $(2); exit 1; }
 
-# Flat timing of both levels' netlists, and the skew within the shift
-# groups, in OpenSTA: OpenROAD's reader wants a technology LEF for a
-# netlist, and the tiles must link from their own netlist, not their
-# abstract. $(1) script, $(2) log
+# Flat timing of both levels' netlists in func and capture, in OpenSTA:
+# OpenROAD's reader wants a technology LEF for a netlist, and the tiles
+# must link from their own netlist, not their abstract. $(1) script, $(2) log
 FLAT_STA := sta
 FLAT_RUN = $(FLAT_STA) -no_init -no_splash -threads 2 -exit $(1) > $(2) 2>&1 \
   || { tail -n 30 $(2); exit 1; }
