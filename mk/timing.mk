@@ -11,9 +11,16 @@ TIMING_PENDING ?= signoff/pending
 RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Timing sessions run beside a layout run, at two threads each. The flat
-# sessions and the skew check run in OpenSTA, the timer that the sign-off
+# sessions of func and capture run in OpenSTA, the timer that the sign-off
 # runs in OpenROAD, where the layout tool's timer read setup and hold
-# otherwise by up to 36 ps (run 14).
+# otherwise by up to 36 ps (run 14). In shift, OpenSTA passed no clock
+# edge through the clock gates, whose enables the shift constraints leave
+# free: 31,536 of group 0's registers had no clock arrival, and a flat
+# session ran over an hour without an answer. Shift and the skew check
+# therefore stay in the layout tool.
+# $(1) mode: the run command and the tool's name for the stamp
+flat_run = $(if $(filter shift,$(1)),PNR_RUN,FLAT_RUN)
+flat_tool = $(if $(filter shift,$(1)),$(PNR),$(FLAT_STA))
 TIMING_THREADS ?= 2
 
 FLAT_SESSIONS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(mode)_$(corner)))
@@ -62,22 +69,22 @@ $(FLAT_RUNS): flat-timing-%:
 	$(call stage,$(TIMING_DIR)/flat_timing_$*.sha1, \
 	  $(call flat_inputs,$(lastword $(subst _, ,$*))) constraints/bfe/$(firstword $(subst _, ,$*)).sdc \
 	  constraints/bfe/common.sdc $(TIMING_SCRIPTS)/flat_timing.tcl, \
-	  $(FLAT_STA) $(call flat_libs,$(lastword $(subst _, ,$*))), \
+	  $(call flat_tool,$(firstword $(subst _, ,$*))) $(call flat_libs,$(lastword $(subst _, ,$*))), \
 	  $(TIMING_DIR)/flat_timing_$*.rpt, \
 	  rm -f $(TIMING_DIR)/flat_timing_$*.rpt; \
 	  TIMING_MODE=$(firstword $(subst _, ,$*)) \
 	  $(call flat_env,$(lastword $(subst _, ,$*)),constraints/bfe/$(firstword $(subst _, ,$*)).sdc,$(TIMING_DIR)/flat_timing_$*.rpt) \
-	  $(call FLAT_RUN,$(TIMING_SCRIPTS)/flat_timing.tcl,$(TIMING_DIR)/flat_timing_$*.log))
+	  $(call $(call flat_run,$(firstword $(subst _, ,$*))),$(TIMING_SCRIPTS)/flat_timing.tcl,$(TIMING_DIR)/flat_timing_$*.log))
 
 $(SKEW_RUNS): shift-skew-%:
 	$(call stage,$(TIMING_DIR)/shift_skew_$*.sha1, \
 	  $(call flat_inputs,$*) constraints/bfe/shift.sdc constraints/bfe/common.sdc \
 	  $(TIMING_SCRIPTS)/shift_skew.tcl, \
-	  $(FLAT_STA) $(call flat_libs,$*), \
+	  $(PNR) $(call flat_libs,$*), \
 	  $(TIMING_DIR)/shift_skew_$*.rpt, \
 	  rm -f $(TIMING_DIR)/shift_skew_$*.rpt; \
 	  $(call flat_env,$*,constraints/bfe/shift.sdc,$(TIMING_DIR)/shift_skew_$*.rpt) \
-	  $(call FLAT_RUN,$(TIMING_SCRIPTS)/shift_skew.tcl,$(TIMING_DIR)/shift_skew_$*.log))
+	  $(call PNR_RUN,$(TIMING_SCRIPTS)/shift_skew.tcl,$(TIMING_DIR)/shift_skew_$*.log))
 
 # Every session runs, one at a time, and the summary judges them all
 flat-timing: $(flat_spef_targets)
@@ -133,7 +140,7 @@ timing-selftest:
 	for corner in $(TIMING_CORNERS); do \
 	  TIMING_CORNER=$$corner SDC_FILE=$(SELFTEST_CASE)/shift.sdc \
 	  TIMING_REPORT=$(SELFTEST_DIR)/shift_skew_$$corner.rpt $(selftest_env) \
-	  $(call FLAT_RUN,$(TIMING_SCRIPTS)/shift_skew.tcl,$(SELFTEST_DIR)/shift_skew_$$corner.log); \
+	  $(call PNR_RUN,$(TIMING_SCRIPTS)/shift_skew.tcl,$(SELFTEST_DIR)/shift_skew_$$corner.log); \
 	done
 	! $(PYTHON) $(TIMING_SCRIPTS)/check_timing.py --pending $(SELFTEST_CASE)/pending \
 	  $(foreach corner,$(TIMING_CORNERS),--skew $(corner) $(SELFTEST_DIR)/shift_skew_$(corner).rpt) \
