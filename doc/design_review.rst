@@ -132,7 +132,11 @@ First review
      - Placed setup at SS: the lane paths meet. The lane rule as planned
        (M4 below four tiles) lost 300 ps at global route, because the
        egress lanes cross the SRAM pairs, which block M1 to M4 (run 7b).
-       Only lanes still over 450 um after placement take M6.
+       Only lanes still over 450 um after placement take M6. Slew repair
+       over the whole design on global routes strung the long lanes with a
+       buffer every 17 to 50 um (850 to 900 ps/mm); held to the nets over
+       a limit, routed setup went from -77.0 to -5.0 ps (run 14, record
+       014).
 
 Second review
 -------------

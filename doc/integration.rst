@@ -286,7 +286,12 @@ The scan shift simulation through every chain, the BIST simulation on the
 final netlist and the IR reports of each mode are part of the hand-over, and
 their status stands in the README's table.
 
-The top's SPEF is not in its hand-off folder yet: the flow's extraction keeps
-no parasitics while the routed top has connection faults (the router's
-unclosed violations over the SRAM pairs), so ``make handoff-bfe`` stops
-there. Its abstract and timing views are written (``make views-bfe``).
+The top routes with no violation since run 11, so ``make handoff`` writes
+its SPEF beside the abstract, the timing views, the netlist and the GDS.
+
+The top's clock tree holds, beside the tree builder's buffers, the ECO's
+useful-skew buffers (``skew_clock*``), which clock a few dozen registers
+one to three BUFx2 later than their leaf (the admission registers and
+reorder lane registers among them, run 14), and the hold buffers of the
+ECO (``hold_test*``, ``hold_scan*``). A re-route or a new clock tree drops
+that skew, and the ECO stage must run again.

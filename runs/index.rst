@@ -254,3 +254,25 @@ Area is standard-cell area without the SRAMs and tiles.
      - 0
      - n/a
      - 012-top-south-band
+   * - 14a, run 12's tree with slew repair on global routes held to the
+       nets over a limit, run 12's ECO
+     - bfe
+     - routed, ECO, GDS, slack and electrical in sign-off
+     - -5.0 (flow), -20.2 (sign-off)
+     - -16.1
+     - +5.3 (flow), -23.6 (sign-off, shift at FF)
+     - 0
+     - 0
+     - 32,197
+     - 014-top-repair-and-eco
+   * - 14, as 14a with the ECO steered by OpenROAD's timing lists (make
+       flow at commit 11090c7)
+     - bfe
+     - routed, ECO, GDS, signed off in groups
+     - -6.2 (flow), -2.5 (sign-off)
+     - -20.5 (flow), -9.9 (sign-off)
+     - +4.2 (flow), -1.8 (sign-off, shift at FF)
+     - 0
+     - 0
+     - 32,218
+     - 014-top-repair-and-eco
