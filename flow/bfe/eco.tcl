@@ -44,10 +44,9 @@ report_step 7_eco_start
 # stage before lists every end under 100 ps as OpenROAD reads it, which is
 # as sign-off reads it, and the steps below take each end's slack as that
 # reading plus what this session's timer reads it to have gained since
-# the start. Each end under the margin by that gets the SLVT twin of every
-# logic cell and buffer on its worst path. A twin has the same footprint
-# and pins, so the wires stay as they are. Where the end's hold slack then
-# falls under the hold margin, the path's cells go back.
+# the start. Each end under the margin by that gets faster twins of the
+# logic cells and buffers on its worst path, as below. A twin has the same
+# footprint and pins, so the wires stay as they are.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set setup_margin 10.0
@@ -125,6 +124,38 @@ foreach file $::env(TEST_ENDS) {
   }
   close $channel
 }
+# An end's hold now, the least over the lists' modes at each corner less
+# what this session reads it to have lost since hold_start, or the
+# session's own reading where that is lower; INF where none times it
+proc hold_now {name end hold_start} {
+  global listed
+  set hold [get_property $end slack_min]
+  if {$hold eq "INF" || $hold_start eq "INF"} {
+    return $hold
+  }
+  set lost [expr {$hold_start - $hold}]
+  foreach corner {slow fast} {
+    set key [list $name $corner]
+    if {[dict exists $listed $key]} {
+      set hold [expr {min($hold, [dict get $listed $key] - $lost)}]
+    }
+  }
+  return $hold
+}
+# The lesser of setup and hold, the figure that the steps below balance
+proc balance {setup hold} {
+  if {$hold eq "INF"} {
+    return $setup
+  }
+  return [expr {min($setup, $hold)}]
+}
+
+# One cell at a time, from the end back, each takes its SLVT twin, or its
+# LVT twin if the SLVT one costs too much hold. A swap stays where hold
+# keeps its margin, or where it raises the lesser of setup and hold. At
+# the ingress inputs into the sprayers, sign-off found every end with 10
+# ps or more between setup and hold (run 14), so the swaps must stop
+# short of the hold margin there rather than take the whole path.
 set setup_ends 0
 set setup_swaps 0
 set setup_undone 0
@@ -135,8 +166,8 @@ foreach item $setup_list {
   if {$path eq ""} {
     continue
   }
-  set hold_before [get_property $end slack_min]
-  set swaps {}
+  set hold_start [get_property $end slack_min]
+  set cells {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
@@ -148,41 +179,47 @@ foreach item $setup_list {
     }
     set master [$inst getMaster]
     if {[$master isSequential] || [$master getType] ne "CORE"
-        || ![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> cell]} {
+        || ![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> cell flavor]} {
       continue
     }
-    set twin [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
-    if {$twin ne "NULL" && [$inst swapMaster $twin]} {
-      lappend swaps $inst $master
+    set cells [linsert $cells 0 [list $inst $master $cell $flavor]]
+  }
+  set swapped 0
+  set refused 0
+  foreach entry $cells {
+    lassign $entry inst master cell flavor
+    set setup [setup_now $name]
+    if {$setup >= $setup_margin} {
+      break
     }
-  }
-  if {[llength $swaps] == 0} {
-    continue
-  }
-  # The twins also shorten the path's early side, in every mode: the
-  # listed hold is taken to lose what this session reads it to lose
-  set hold [get_property $end slack_min]
-  set undo [expr {$hold ne "INF" && $hold < $setup_hold_margin && $hold < $hold_before - 0.05}]
-  if {!$undo && $hold ne "INF" && $hold_before ne "INF"} {
-    foreach corner {slow fast} {
-      set key [list $name $corner]
-      if {[dict exists $listed $key] && [dict get $listed $key] - ($hold_before - $hold) < $setup_hold_margin
-          && $hold < $hold_before - 0.05} {
-        set undo 1
+    set before [balance $setup [hold_now $name $end $hold_start]]
+    set kept 0
+    foreach twin_flavor [expr {$flavor eq "R" ? {SL L} : {SL}}] {
+      set twin [[ord::get_db] findMaster ${cell}_ASAP7_75t_$twin_flavor]
+      if {$twin eq "NULL" || ![$inst swapMaster $twin]} {
+        continue
       }
-    }
-  }
-  if {$undo} {
-    foreach {inst master} $swaps {
+      set hold [hold_now $name $end $hold_start]
+      if {$hold eq "INF" || $hold >= $setup_hold_margin || [balance [setup_now $name] $hold] > $before + 0.05} {
+        set kept 1
+        break
+      }
       $inst swapMaster $master
     }
-    incr setup_undone
-    continue
+    if {$kept} {
+      incr swapped
+    } else {
+      incr refused
+    }
   }
-  incr setup_ends
-  incr setup_swaps [expr {[llength $swaps] / 2}]
+  if {$swapped > 0} {
+    incr setup_ends
+    incr setup_swaps $swapped
+  } elseif {$refused > 0} {
+    incr setup_undone
+  }
 }
-puts [format "setup: %d ends, %d cells swapped to SLVT, %d ends left for their hold; worst setup in this session %.1f ps" \
+puts [format "setup: %d ends, %d cells swapped to a faster twin, %d ends left for their hold; worst setup in this session %.1f ps" \
   $setup_ends $setup_swaps $setup_undone [sta::worst_slack -max]]
 
 # Only the cells that the steps below add move, and the router joins them
@@ -323,6 +360,7 @@ set buffer_delay 12.0
 # 33 ps with the late derate; setup keeps 2 ps beside it
 set buffer_setup 33.0
 set buffer_setup_margin 2.0
+set balance_band 12.0
 set short {}
 foreach file $::env(TEST_ENDS) {
   set channel [open $file]
@@ -340,6 +378,51 @@ foreach file $::env(TEST_ENDS) {
 
 set touched $skew_touched
 set hold_ends 0
+set hold_twins 0
+set hold_removed 0
+
+# A single hold buffer takes the flavor, RVT, LVT or SLVT, that leaves the
+# greater of the lesser of setup and hold, with hold read as the lists'
+# slack plus what the buffer gives in this session. Where none beats the
+# end without it, the buffer goes again and the end is left. Returns 1
+# where the buffer stays.
+proc balance_buffer {name end inst setup slack hold_start} {
+  global hold_twins hold_removed buffer_setup_margin
+  set best ""
+  set best_score [balance [expr {$setup - $buffer_setup_margin}] $slack]
+  foreach flavor {R L SL} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavor]
+    set hold [expr {$slack + [get_property $end slack_min] - $hold_start}]
+    set score [balance [expr {[setup_now $name] - $buffer_setup_margin}] $hold]
+    if {$score > $best_score + 0.05} {
+      set best $flavor
+      set best_score $score
+    }
+  }
+  if {$best eq ""} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach term [$output getITerms] {
+      if {[$term getInst] ne $inst} {
+        $term disconnect
+        $term connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr hold_removed
+    puts [format "hold: %s left at %.1f ps, its setup slack is %.1f ps, with no buffer flavor to spare" \
+      $name $slack $setup]
+    return 0
+  }
+  $inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_$best]
+  if {$best ne "R"} {
+    incr hold_twins
+  }
+  puts [format "hold: %s at %.1f ps, setup %.1f ps: one BUFx2 %s, setup %.1f ps, hold %.1f ps" $name $slack $setup \
+    $best [setup_now $name] [expr {$slack + [get_property $end slack_min] - $hold_start}]]
+  return 1
+}
 dict for {name slack} $short {
   # A port's name also finds its pin on the top instance
   set port [get_ports -quiet $name]
@@ -370,7 +453,15 @@ dict for {name slack} $short {
   while {$setup ne "INF" && $count > $least && $setup < $count * $buffer_setup + $buffer_setup_margin} {
     incr count -1
   }
-  if {$setup ne "INF" && $setup < $count * $buffer_setup + $buffer_setup_margin} {
+  # One buffer that setup cannot pay for in RVT may fit as an LVT or SLVT
+  # twin, whose delay grows less from FF to SS. Within balance_band of the
+  # RVT buffer's price, the flavor is chosen by what each one does in this
+  # session: an RVT buffer cost two ingress ends up to 36.6 ps at SS, where
+  # 33 had been reckoned (OpenROAD's reading of the first trial).
+  set single 0
+  if {$setup ne "INF" && $pin ne "" && $count == 1 && $setup < $buffer_setup + $balance_band} {
+    set single 1
+  } elseif {$setup ne "INF" && $setup < $count * $buffer_setup + $buffer_setup_margin} {
     puts [format "hold: %s left at %.1f ps, its setup slack is %.1f ps" $name $slack $setup]
     continue
   }
@@ -385,10 +476,14 @@ dict for {name slack} $short {
     lassign [$inst getLocation] x y
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     set load [get_full_name $pin]
+    set hold_start [get_property $end slack_min]
     for {set index 0} {$index < $count} {incr index} {
       set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $load] -location $location \
         -buffer_name hold_test -net_name hold_test]
       set load [get_full_name $buffer]/A
+    }
+    if {$single && ![balance_buffer $name $end [$block findInst [get_full_name $buffer]] $setup $slack $hold_start]} {
+      continue
     }
   } else {
     for {set index 0} {$index < $count} {incr index} {
@@ -399,7 +494,7 @@ dict for {name slack} $short {
   }
   incr hold_ends
 }
-puts "hold: $hold_ends ends buffered"
+puts "hold: $hold_ends ends buffered, $hold_twins of them by an LVT or SLVT buffer, $hold_removed trial buffers taken out"
 
 # Slew on the routed wires
 # The flow's timer reads slews on long resistive nets far under sign-off's:

@@ -10,8 +10,6 @@ set corner $::env(TEST_CORNER)
 read_kit $corner [list $::env(SRAM_LEF) $::env(PLANE_RESULTS)/plane.lef] \
   [list $::env(SRAM_LIB) $::env(PLANE_RESULTS)/plane_$corner.lib]
 read_def $::env(RESULTS)/6_route.def
-set ::clock_tree_built 1
-read_sdc $::env(TEST_SDC)
 
 # The technology LEF gives the cuts no resistance: they take the values of
 # the platform's wire settings
@@ -33,6 +31,12 @@ set spef $::env(TEST_ENDS).spef
 write_spef $spef
 read_spef $spef
 file delete $spef
+
+# The constraints come after the parasitics, as in the sign-off: the port
+# budgets count from the register whose clock arrives nearest the mean,
+# which read without wires was another register, up to 8 ps off (run 14)
+set ::clock_tree_built 1
+read_sdc $::env(TEST_SDC)
 
 # Every end under 40 ps of hold, with its worst slack in ps. The ECO
 # buffers those short of its hold margin, and moves no register's clock
