@@ -276,3 +276,15 @@ Area is standard-cell area without the SRAMs and tiles.
      - 0
      - 32,218
      - 014-top-repair-and-eco
+   * - 15, run 14's routing with the ECO balancing setup against hold
+       at the ingress inputs, lists read as sign-off reads them (make
+       flow at commit 80c80bf)
+     - bfe
+     - routed, ECO, GDS, signed off in groups
+     - -7.2 (flow), +0.8 (sign-off)
+     - -43.0 (flow), 0 (sign-off)
+     - +5.3 (flow), +3.3 (sign-off, shift at FF)
+     - 0
+     - 0
+     - 32,228
+     - 015-top-ingress-balance
