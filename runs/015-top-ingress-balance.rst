@@ -105,6 +105,9 @@ final layout (median -0.7 ps), and of hold within -0.9 to +4.2 ps.
 No router, DRC or antenna violation; 200,379 cells, 32,228.4 um2,
 utilization 49.9%, SLVT 13.5%, hold buffers 3.71% of the cell area
 (targets script). The stage takes about 4 minutes after 7 for the lists.
+The landing checks (``make ci``) on a clean checkout of commit 4bf6887
+rebuilt both levels through this ECO in 37 minutes and wrote the same top
+netlist, byte for byte.
 
 Sign-off
 --------
