@@ -116,7 +116,7 @@ Sign-off ran on run 15 at commit 80c80bf in three groups, each with its own
 folder, side by side: the timing group (corners, parasitics, slack,
 electrical, power; 51 minutes at four jobs), the layout and netlist group
 (87 minutes at three jobs) and the constraint group (sdc, constrained,
-exceptions, clocks; at three jobs). The first two wrote their figures to
+exceptions, clocks; 3.5 hours at three jobs). Each wrote its figures to
 ``runs/signoff.csv``.
 
 .. list-table::
@@ -156,7 +156,9 @@ open (1.8 times the ceiling): lock, design, bench, coverage, mutants,
 gatesim, equiv, rtl, structure, crossings, placement, macros, grid,
 routing, ir (VDD 1.79%, VSS 1.78%), drc (on 279 of the die's 1,394
 windows, the deck's sample), lvs, levels and goals. The constraint group
-had not ended when this record was written; its checks stand on run 11.
+passed all four checks (sdc, constrained, exceptions and clocks; 22
+exceptions over 2,186 of 296,490 timed ends), so every check of the top
+passes on run 15 but size.
 
 Own checks
 ----------

@@ -3,7 +3,7 @@ bfe,bench_egress_permille,990
 bfe,cell_area_um2,32228.4
 bfe,core_area_um2,130324
 bfe,die_area_um2,130324
-bfe,excepted_endpoints,2182
+bfe,excepted_endpoints,2186
 bfe,exceptions,22
 bfe,hold_slack_ns,0.003297
 bfe,max_delays_ns,5.6779
