@@ -230,8 +230,13 @@ Found later
        (per reorder port about 3,100 registers: three 64-bit staging words
        for each of eight plane inputs, 32 slot tags, release timers), with
        about one inverter for every second register, because the kit's scan
-       flops have only an inverted output. A smaller top needs a different
-       reorder architecture (beats staged in the SRAMs), which would go
-       through this review first. Sign-off's size check stays open.
-     - Sign-off size check (open). The top's layout checks ran on the
-       routed top (equivalence, RTL match and LVS passed).
+       flops have only an inverted output. Beats staged in the SRAMs
+       would need more writes a cycle than the four banks take with the
+       write mask tied, and the rings can't be smaller under any write
+       order (record 016). The top stores 39,971 flip-flops, above the
+       35,000 cells planned for it, and the best of three attempts, with
+       storage behind clock gates, synthesizes to 121,389 cells. Sign-off's
+       size check stays open.
+     - Sign-off size check (open); three attempts measured at synthesis
+       (record 016). The top's layout checks ran on the routed top
+       (equivalence, RTL match and LVS passed).

@@ -288,3 +288,24 @@ Area is standard-cell area without the SRAMs and tiles.
      - 0
      - 32,228
      - 015-top-ingress-balance
+   * - 16a, storage behind clock gates (size attempt 2, synthesis only)
+     - bfe
+     - synthesis
+     - -136.0 (estimate)
+     - -42,213 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - 121,389 cells
+     - 016-top-size-attempts
+   * - 16b, as 16a with stored complements (size attempt 3, synthesis
+       only)
+     - bfe
+     - synthesis
+     - -257.8 (estimate)
+     - -98,095 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - 121,547 cells
+     - 016-top-size-attempts
