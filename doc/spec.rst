@@ -392,6 +392,24 @@ corner, the shortfall is 35 ps, the SRAM clocks are set 35 ps ahead, the
 input paths have 642.9 ps instead of 677.9 ps and the read path has 35 ps
 more. The actual offset is set when the clock tree is built.
 
+Ingress registers
+~~~~~~~~~~~~~~~~~
+
+The ingress budgets count from the mean clock arrival. Setup in func and
+capture at SS runs from the mean at the late derate to the capture
+register's clock at the early one, and hold in shift at FF from scan_clk0's
+mean at the early derate to the register's clock at the late one, with a
+least input delay of 0. With the sprayers' port registers at the mean, each
+ingress input needed six to eight hold buffers for shift, which cost about
+2.5 times as much at SS as they gave at FF, and setup kept under 1 ps (run
+15). So the port registers that ing_req, ing_valid and ing_data reach take
+their clock from a buffer of their own on each leaf, hung two levels above
+the leaf. They come one buffer earlier, 7 to 50 ps ahead of the mean at SS
+and up to 34 ps at FF, and the window between the two checks grows. The
+paths that these registers launch lose the same amount of hold, which the
+layout's repair buffers inside the top, where setup has most of a cycle to
+spare. Sign-off lists them as registers clocked apart for pin timing.
+
 Modes
 ~~~~~
 

@@ -370,6 +370,59 @@ for {set round 0} {$round < 4} {incr round} {
 foreach hang $sram_hangs {
   set_dont_touch [get_cells [dict get $hang buffer]]
 }
+
+# Ingress registers, one buffer ahead of the tree
+# The ingress budgets count from the mean clock arrival: in func at SS
+# from the mean at the late derate to the capture register's clock at the
+# early one, and in shift at FF from scan_clk0's mean at the early derate
+# to the register's clock at the late one. With the capture registers at
+# the mean, hold in shift at FF took a chain of hold buffers on each input
+# that cost about 2.5 times as much at SS as it gave at FF, and the two
+# checks left a window of 10 ps or less (record 015). A register whose
+# clock comes a buffer earlier gains more hold at FF than it loses setup
+# at SS once its hold buffers shrink, since the tree's buffers change less
+# with the corner than a small hold buffer does. So the ingress registers
+# on each leaf take their clock from a buffer of their own, hung two
+# levels above the leaf. Hung higher, until 65 ps ahead at FF, these
+# buffers loaded the trunk and spread the whole tree (record 015). The
+# hold of the paths that these registers launch is left to repair.
+set ingress_cell BUFx6f_ASAP7_75t_L
+set ingress_leaves {}
+foreach inst [get_fanout -from [get_ports {ing_req[*] ing_valid[*] ing_data[*]}] -endpoints_only -only_cells] {
+  if {[get_property $inst is_macro]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+      dict lappend ingress_leaves [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+    }
+  }
+}
+set ingress_hangs {}
+dict for {leaf pins} $ingress_leaves {
+  set leaf_net [$block findNet $leaf]
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [[$block findInst [get_full_name [get_property [get_pins $pin] instance]]] getBBox]
+    set x [expr {$x + [$box xCenter]}]
+    set y [expr {$y + [$box yCenter]}]
+  }
+  set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+  set index [llength $ingress_hangs]
+  set buffer [insert_buffer -buffer_cell $ingress_cell -load_pins $pins -location $location \
+    -buffer_name ingress_clock_$index -net_name ingress_clock_$index]
+  set input [[$block findInst [get_full_name $buffer]] findITerm A]
+  $input disconnect
+  $input connect [net_above $leaf_net 2]
+  lappend ingress_hangs [dict create leaf $leaf buffer [get_full_name $buffer] pins $pins]
+}
+detailed_placement
+foreach hang $ingress_hangs {
+  set_dont_touch [get_cells [dict get $hang buffer]]
+}
+puts [format "ingress registers: %d on %d buffers" \
+  [tcl::mathop::+ {*}[lmap hang $ingress_hangs {llength [dict get $hang pins]}]] [llength $ingress_hangs]]
 global_connect
 
 # Constraints against the built tree
@@ -456,6 +509,22 @@ foreach hang $sram_hangs {
   }
   lappend lines [format "%-40s levels %d, FF %5.1f ps (%5.1f ahead), SS %5.1f ps (%5.1f ahead), input hold %5.1f, setup %5.1f" \
     [string map {\\ {}} $name] {*}$fields [sram_input_slack $name min] [sram_input_slack $name max]]
+}
+
+# Ingress registers against the registers' mean, at FF and SS
+foreach corner {fast slow} {
+  set mean [mean_arrival [register_clock_pins] $corner]
+  set leads {}
+  foreach hang $ingress_hangs {
+    foreach pin [dict get $hang pins] {
+      set arrival [clock_arrival [sta::find_pin $pin] $corner]
+      if {$arrival ne ""} {
+        lappend leads [expr {$mean - $arrival}]
+      }
+    }
+  }
+  lappend lines [format "%-4s ingress registers %d ahead of the mean by %.1f to %.1f ps" $corner [llength $leads] \
+    [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 }
 
 foreach line $tile_delays {
