@@ -289,7 +289,9 @@ their status stands in the README's table.
 The top routes with no violation since run 11, so ``make handoff`` writes
 its SPEF beside the abstract, the timing views, the netlist and the GDS.
 
-The top's clock tree holds, beside the tree builder's buffers, the ECO's
+The top's clock tree holds, beside the tree builder's buffers, one
+BUFx6f a leaf (``ingress_clock*``) that clocks the ingress port registers
+one buffer ahead of their neighbours (run 17), the ECO's
 useful-skew buffers (``skew_clock*``), which clock a few dozen registers
 one to three BUFx2 later than their leaf (the admission registers and
 reorder lane registers among them, runs 14 and 15), and the hold buffers
@@ -297,5 +299,5 @@ of the ECO (``hold_test*``, ``hold_scan*``). A re-route or a new clock tree
 drops that skew, and the ECO stage must run again. At the ingress inputs
 the ECO balances setup against hold with single hold buffers of all three
 flavors (RVT, LVT, SLVT) and faster twins of path cells, and sign-off
-meets there by +0.8 ps of setup and +3.3 ps of hold (run 15): a hold-fixing
+meets there by +7.9 ps of setup and +2.3 ps of hold (run 17): a hold-fixing
 or resizing tool that swaps those buffers back to one flavor can undo it.

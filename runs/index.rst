@@ -309,3 +309,14 @@ Area is standard-cell area without the SRAMs and tiles.
      - n/a
      - 121,547 cells
      - 016-top-size-attempts
+   * - 17, run 15's placement with the ingress registers a buffer ahead of
+       the tree, routing and ECO again (make flow at commit 0298ef5)
+     - bfe
+     - routed, ECO, GDS, signed off in groups
+     - -4.4 (flow), +3.9 (sign-off)
+     - -5.8 (flow), 0 (sign-off)
+     - +1.0 (flow), +2.3 (sign-off, shift at FF)
+     - 0
+     - 0
+     - 32,315
+     - 017-top-ingress-clock
