@@ -116,6 +116,9 @@ OpenROAD's reading of the final layout, as the sign-off reads it:
 
 The flow's own summary reads -4.4 ps, TNS -5.8 ps at ingress ends (run 15:
 -7.2 ps, TNS -43.0 ps), where OpenROAD reads +7.9 ps or more.
+The landing checks (``make ci``) on a clean checkout of commit 8a2e128
+rebuilt both levels through this ECO in 28 minutes and wrote the same top
+netlist, byte for byte.
 
 Sign-off
 --------
