@@ -128,9 +128,10 @@ group (corners, parasitics, slack, electrical, power; 48 minutes at four
 jobs) and the layout and netlist group (78 minutes at three jobs) side by
 side. The constraint group (sdc, constrained, exceptions, clocks) started
 beside them was stopped after 40 minutes, when memory ran short beside a
-flat timing session, and was started again alone; it had not ended when
-this record was written, so the constraint checks of run 17 are not yet
-judged.
+flat timing session, and was started again alone at four jobs. Its
+audits run one mode at a time, about 50 minutes each; it had finished
+func and shift, but not capture, when the session ended, and it gave no
+verdict. The constraint checks of run 17 are therefore not judged.
 
 .. list-table::
    :header-rows: 1
