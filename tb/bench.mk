@@ -55,3 +55,49 @@ bench: $(BFE_TB_BIN)
 	done; \
 	echo "bench: $$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
+
+# The workload at each plane depth that the specification allows, over a
+# longer window. Each depth gets its own copy of bfe_defs.vh, found ahead of
+# the one in rtl/. It measures and judges nothing: it prints the egress ports
+# of each seed, worst first, and fails only when a build fails or a run gives
+# no figure.
+BFE_TB_DEPTHS       := 6 12 16
+BFE_TB_DEPTH_SEEDS  := bench 1 2 3 4 5 6 7 8
+BFE_TB_DEPTH_WINDOW := 12000
+
+$(BFE_TB_DIR)/depth%/obj/Vbfe_tb: $(BFE_TB_DEPENDS) $(BFE_TB_RTL) rtl/bfe_defs.vh $(BFE_TB_MODELS)
+	mkdir -p $(BFE_TB_DIR)/depth$*/obj
+	sed 's/^`define BFE_BUF_DEPTH .*/`define BFE_BUF_DEPTH $*/' rtl/bfe_defs.vh > $(BFE_TB_DIR)/depth$*/bfe_defs.vh
+	grep -q '^`define BFE_BUF_DEPTH $*$$' $(BFE_TB_DIR)/depth$*/bfe_defs.vh
+	verilator --binary --timing -Wno-fatal -Wno-TIMESCALEMOD -j $(BFE_TB_JOBS) \
+	  -I$(BFE_TB_DIR)/depth$* -Irtl --top-module bfe_tb -Mdir $(BFE_TB_DIR)/depth$*/obj -o Vbfe_tb \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  $(BFE_TB_SOURCES) $(BFE_TB_RTL) $(BFE_TB_MODELS) > $(BFE_TB_DIR)/depth$*/build.log 2>&1 \
+	  || (tail -n 30 $(BFE_TB_DIR)/depth$*/build.log; exit 1)
+
+# One run: depth and seed
+define BFE_TB_DEPTH_RUN
+d=$${1%:*}; s=$${1#*:}; \
+if [ $$s = bench ]; then arg=""; else arg="+seed=$$s"; fi; \
+$(BFE_TB_DIR)/depth$$d/obj/Vbfe_tb +test=workload $$arg +window=$(BFE_TB_DEPTH_WINDOW) \
+  +period_ns=$(BFE_TB_PERIOD) > $(BFE_TB_DIR)/depth$$d/workload_$$s.log 2>&1 || true
+endef
+
+.PHONY: workload-depths
+workload-depths: $(foreach depth,$(BFE_TB_DEPTHS),$(BFE_TB_DIR)/depth$(depth)/obj/Vbfe_tb)
+	@for depth in $(BFE_TB_DEPTHS); do for seed in $(BFE_TB_DEPTH_SEEDS); do echo $$depth:$$seed; done; done \
+	  | xargs -P $(BFE_TB_JOBS) -I{} sh -c '$(BFE_TB_DEPTH_RUN)' run {}
+	@status=0; \
+	for depth in $(BFE_TB_DEPTHS); do \
+	  for seed in $(BFE_TB_DEPTH_SEEDS); do \
+	    log=$(BFE_TB_DIR)/depth$$depth/workload_$$seed.log; \
+	    worst=$$(sed -n 's/^FIGURE egress_permille //p' $$log); \
+	    ports=$$(sed -n 's/^workload: egress [0-7] carried \([0-9]*\) words.*/\1/p' $$log | sort -n | tr '\n' ' '); \
+	    if [ -z "$$worst" ] || [ $$(echo "$$ports" | wc -w) != 8 ]; then \
+	      echo "BUF_DEPTH $$depth seed $$seed: no figure"; status=1; \
+	    else \
+	      echo "BUF_DEPTH $$depth seed $$seed, $(BFE_TB_DEPTH_WINDOW) cycles: ports $$ports(words per 1000 cycles)"; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status

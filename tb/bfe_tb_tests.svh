@@ -131,15 +131,18 @@
     return worst;
   endfunction
 
-  // Sustained workload: every queue full, credits returned at once
+  // Sustained workload: every queue full, credits returned at once. The
+  // window is 3,000 cycles unless +window sets another length.
   task automatic test_workload();
     int worst;
+    int window = 3000;
+    void'($value$plusargs("window=%d", window));
     check_later(A_GRANTED, random.below(PORTS));
     check_later(A_SENT, random.below(PORTS), 2);
     ingress.saturate(8'hFF);
     cycles(800);
     egress.start_window();
-    cycles(3000);
+    cycles(window);
     egress.measuring = 0;
     worst = rates_worst("workload");
     $display("FIGURE egress_permille %0d", worst);
@@ -1009,6 +1012,8 @@
       "drops":                                                     watchdog_cycles = 26000;
       default:                                                     watchdog_cycles = 20000;
     endcase
+    if (test_name == "workload" && $value$plusargs("window=%d", watchdog_cycles))
+      watchdog_cycles += 7000;
 
     case (test_name)
       "ordering": begin
