@@ -160,7 +160,8 @@ Second review
        and destination, and the grant returns the destination (gnt_dest).
        The sprayer picks round robin among destinations with a credit.
      - Top workload run: 990 on the worst port with the bench's seed, 990
-       to 1000 on seeds 1 to 8, and 999.9 to 1000 over 200,000 cycles.
+       to 1000 on seeds 1 to 8, and 997 to 1000 over 12,000 cycles on the
+       same nine seeds (``make workload-depths``).
    * - R2
      - high
      - A timeout while the expected cell's header has arrived but its data
@@ -175,11 +176,15 @@ Second review
      - medium
      - After a timeout, a cell held back for thousands of cycles can alias to
        a future sequence number and be delivered in place of the new cell.
-     - A header is stored only when it is 0 to 31 ahead of the expected
-       number, else it is late. The ingress block sends a granted cell's
-       beats within 256 cycles, which bounds a cell's age in the core below
-       4,096 cycles.
-     - Bench assertions on the 256-cycle rule and on the age of every cell.
+     - A header takes a slot only when it is 0 to 63 ahead of the expected
+       number, else it is late. At BUF_DEPTH 16 the ingress block's
+       256-cycle rule bounds a header's age at its check to 3,720 cycles,
+       below the 3,840 that 960 further grants of its flow take
+       (*Specification of duitama-bfe*, section "Reorder window"; a count
+       by hand).
+     - Bench assertions on the 256-cycle rule and on the age of every cell
+       (under 4,096 cycles at egress; the 3,720-cycle bound on a header's
+       check is not asserted).
    * - R4
      - medium
      - Clocking the SRAMs later than their drivers adds the lateness to the

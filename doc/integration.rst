@@ -254,10 +254,10 @@ neighbours' port registers must be balanced to that arrival.
        capture, where the cfg side runs on group 0
      - 2 ns against scan_clk0
    * - scan_en0 .. scan_en3, scan_in (in)
-     - idle, held at 0 (scan_in timed at the ingress budget)
+     - held at 0 by the chip, not timed
      - 2 ns against the group's own clock
    * - scan_out (out)
-     - idle (timed at the egress budget)
+     - not observed outside shift, not timed
      - 2 ns against scan_clk0
 
 Every input is timed as driven by BUFx2_ASAP7_75t_R, and every output as

@@ -265,19 +265,25 @@ Order at an egress port:
 
 * The cells of one source leave in the order of their sequence numbers,
   which is the order in which the sprayer granted them for that port.
-* The order between cells of different sources is free. The reorder stage
-  serves the sources that have a cell ready round robin.
+* The order between cells of different sources is free. At each choice the
+  reorder stage takes the first source after the one served last that has a
+  cell ready in that cycle. An idle port chooses two cells ahead of its
+  credits.
 * A cell that the reorder stage declares lost never leaves. A cell that
   arrives after it was declared lost is dropped (a late cell).
 
 With egress credits returned at once and every queue of the ingress block
 full (uniform random destinations), every egress port carries at least 0.99
-words a cycle. The same holds for a single flow, one source sending only to
-one egress port: the next cell in sequence is chosen while the current one
-is still leaving, so cells leave back to back. In numbers, once a stored
+words a cycle at BUF_DEPTH 16 (the design's depth) and 12, by the plane
+saturation runs and the top workload over 12,000 cycles; at BUF_DEPTH 6 it
+carries about 0.97 (0.966 to 0.991 by port). The same holds for a single flow, one source sending only to one egress port: the
+next cell in sequence is chosen while the current one is still leaving, so
+cells leave back to back. In numbers, once a stored
 cell is complete and next in sequence for its source, the reorder stage
 chooses it within two cycles, and while the port holds a credit and such a
-cell has waited five cycles, the port sends a word in every cycle.
+cell has waited five cycles, the port sends a word in every cycle. A word
+leaves at the earliest in the fourth cycle after the egr_credit pulse that
+allows it.
 
 Reorder window
 --------------
@@ -286,34 +292,40 @@ Each egress port stores 32 cells at most. For each source it expects one
 sequence number, starting at 0 after reset. A cell's header is compared with
 the expected number of its source:
 
-* ``(seq - expected) mod 1024`` from 0 to 63: the cell is stored.
-* 64 or more: the cell is late. It is not stored, its beats are discarded,
+* ``(seq - expected) mod 1024`` from 0 to 63: the cell takes a slot.
+* 64 or more: the cell is late. It takes no slot, its beats are discarded,
   the DROPPED counter of the port counts it, and its credit is returned.
 
 The window is twice the 32 cells in flight because an injected drop returns
 its credit at once: the cells behind the gap can run up to 32 further ahead
 while the timer runs. The host must therefore keep at most 32 injected drops
-of one source and destination waiting for their timeout (one TIMEOUT each,
-one after the other).
+of one source and destination granted and not yet counted in LOST.
 
-A stored cell whose sequence number is the expected one is released when
-complete. Release advances the expected number at once. If no stored or
-arriving cell (no slot) holds the expected number of a source, while at least
-one later cell of that source is stored, a timer runs. After TIMEOUT cycles
-the expected cell is declared lost: the expected number advances by one, the
-LOST counter counts it, and the timer starts again if the condition still
-holds. A header that takes a slot for the expected number stops the timer,
-and wins over an expiry in the same cycle. A cell whose header has arrived is
-never declared lost.
+A cell whose sequence number is the expected one is released when complete.
+Release advances the expected number at once. If no slot holds the expected
+number of a source, while a slot holds a later cell of that source (from its
+header's check, complete or not), a timer runs. The cell is declared lost in
+the (TIMEOUT+1)-th cycle in which the timer runs: the expected number
+advances by one, the LOST counter counts it, and the timer starts again if
+the condition still holds. The expiry also waits while a header of that
+source is waiting to be checked at the port's plane inputs (for at most 10
+cycles, up to the 11th after it leaves its plane), and while a release or
+another source's expiry takes that cycle. Two losses of one source are at
+least max(TIMEOUT+1, 4) cycles apart. A header that takes a slot for the
+expected number stops the timer, and wins over an expiry in the same cycle.
+A cell whose header has arrived is never declared lost.
 
-A sequence number can't alias within the window. A cell spends less than
-4,096 cycles in the core when the ingress block keeps its 256-cycle rule.
-In that time the expected number of its source can advance by at most
-4,096 / 8 + 32 = 544 releases (one cell leaves an egress port every 8
-cycles at most, and 32 may be stored), plus one loss for each injected drop
-(one cfg access, at least 88 cycles each, so at most 47) and for each cell
-held in flight (at most 32). That is 623 in all, below the 1,024 - 64 = 960
-at which a stale cell would look like a future one.
+A sequence number can't alias within the window. A stale header would be
+taken for a later one only if the expected number of its source had moved
+961 or more past it. The expected number never runs more than one past the
+newest number granted to the source and destination, and grants to one
+ingress port are at least four cycles apart, so that takes 960 further
+grants and at least 3,840 cycles. At BUF_DEPTH 16, while the ingress block
+keeps its 256-cycle rule, a header is checked at most 3,720 cycles after
+its grant (*Specification of duitama-bfe*, section "Reorder window", gives
+the count), so the window holds for every TIMEOUT. Where the rule is broken,
+the window still holds if TIMEOUT is longer than any cell's age, so that
+only injected drops are declared lost, and no cell lives 7,000 cycles.
 
 Parity
 ------
@@ -353,7 +365,8 @@ core domain and are cleared by a core reset.
      - RW
      - 0x00000400
      - bits 15..0: cycles a missing cell is waited for; 0 reads as 0 and
-       acts as 1
+       acts as 1. A running timer keeps the value that it started with. A
+       write applies from the next start.
    * - 0x03
      - INJECT
      - RW
@@ -414,9 +427,11 @@ number is used up, its 32 data beats are taken from the lane and discarded,
 and its credit is returned in the cycle of the grant. GRANTED counts it. The
 reorder stage then meets a gap, and the timeout declares the cell lost.
 PARITY: the parity bit of the cell's data beat 0 is inverted, so PARITY of
-the destination counts one. Each bit clears itself when its injection has
-been made, so INJECT reads 0 once both are done. Writing INJECT while an
-injection is armed replaces it.
+the destination counts one. With both bits set, the drop takes the next cell
+and the parity error the cell after it. Each bit clears itself when its
+injection has been made, so INJECT reads 0 once both are done. INJECT reads
+0 while neither bit is armed. Writing INJECT while an injection is armed
+replaces it.
 
 BIST_START: a start on port d closes admission for d (no further credit is
 taken for that destination; a cell already admitted is still granted), and the port shows waiting until all 32 of its credits
@@ -439,9 +454,9 @@ fallen.
 
 Accesses through cfg and the core's own updates meet only on the counters
 (rule above), INJECT (an injection made in the cycle of a write to INJECT
-clears the written bit only if the write set it to the same port and plane;
-otherwise the write wins) and BIST_START (a start is taken whatever the
-port's traffic).
+clears the written bit of the same kind (DROP or PARITY) if the write names
+the same port and plane; otherwise the write wins) and BIST_START (a start
+is taken whatever the port's traffic).
 
 Resets
 ------
@@ -489,8 +504,9 @@ is then cleared by the reset like any other register contents. A bench must
 accept either outcome in that window, and only there.
 
 cfg reset, alone: the cfg side abandons any access in progress and drives
-cfg_ack low. The core side ignores requests while the cfg side is in reset,
-and the core logic and traffic are not affected. An access whose request
+cfg_ack low. A write abandoned by a cfg reset may have taken effect. The
+core side ignores requests while the cfg side is in reset, and the core
+logic and traffic are not affected. An access whose request
 rises after cfg_rst_n has been high for 3 cfg_clk cycles is carried out
 normally.
 

@@ -128,10 +128,11 @@ credit. The SRAM returns the word in the following cycle and the port
 register sends it one cycle later. The slot is freed when its last word is
 read, and the credit returns with ``egr_last``.
 
-The timer of a source counts the cycles in which no slot, stored or arriving,
-holds the expected number while a later cell is stored. It expires in the
-TIMEOUT-th such cycle and starts again from zero. A header for the expected
-number in the cycle of expiry wins.
+The timer of a source counts the cycles in which no slot, complete or
+arriving, holds the expected number while a slot holds a later cell. In the
+model it expires in the TIMEOUT-th such cycle and starts again from zero; the
+design expires a cycle later and also waits on headers still to be checked
+(rule 3). A header for the expected number in the cycle of expiry wins.
 
 Sizes: 2 sources, 2 planes, 3 slots, sequence space 8 (window 3), TIMEOUT 2,
 up to 2 egress credits held. Sequence numbers are renumbered after every
@@ -263,11 +264,16 @@ page or the unit contracts before the reorder RTL is signed off.
    stored cells of one source can then be 32 apart.
 2. A stale cell is dropped as late as long as it is at most 1024 - 64 = 960
    numbers behind the expected one.
-3. "Missing" means that no slot, stored or arriving, holds the expected
-   number. The timer counts the cycles in which the expected number is
-   missing and a stored cell is 1 to 63 ahead. It expires in the TIMEOUT-th
-   such cycle, restarts from zero, and is cleared when the condition drops.
-   A header for the expected number in the cycle of expiry wins.
+3. "Missing" means that no slot, complete or still arriving, holds the
+   expected number. The timer runs in the cycles in which the expected
+   number is missing and a slot holds a cell 1 to 63 ahead. The cell is
+   declared lost in the (TIMEOUT+1)-th cycle in which the timer runs, the
+   timer restarts, and it is cleared when the condition drops. Two losses
+   of one source are at least max(TIMEOUT+1, 4) cycles apart. The expiry
+   also waits while a header of that source is waiting to be checked at the
+   port's plane inputs, and while a release or another source's expiry
+   takes that cycle. A header for the expected number in the cycle of
+   expiry wins.
 4. The credit of a cell comes back exactly once: at ``egr_last``, in the cycle
    of an injected drop's grant, or at the header of a late cell. The timeout
    returns none.
@@ -283,12 +289,11 @@ page or the unit contracts before the reorder RTL is signed off.
    to a grant, and the waiting state covers that cell. "No further grant for
    that destination" should read "no further admission".
 
-The interface page argues that sequence numbers cannot alias because at most
-32 cells of a flow are in flight and a cell lives at most 4,096 cycles. In
-the model the bound that matters is the number of cells of the flow granted
-while one cell is in the core, which must stay at or below 960 (992 with the
-present window). Grants to one port are four cycles apart, so 4,096 cycles
-allow 1,024 of them. The egress port lowers this to about 512 while credits
-come back only with ``egr_last``, but late drops return credits sooner, and
-with a small TIMEOUT many cells can be declared lost and then dropped. The
-interface page should state the bound and the condition that keeps it.
+The bound that matters is the number of cells of the flow granted while one
+cell is in the core, which must stay below 960. Grants to one port are at
+least four cycles apart, so a header checked within 3,840 cycles of its
+grant can't alias, whatever TIMEOUT is and however many late drops return
+credits early. *Interface of duitama-bfe*, section "Reorder window", states
+the bound and its condition: at BUF_DEPTH 16, while the ingress block keeps
+its 256-cycle rule, a header is checked within 3,720 cycles of its grant,
+by the count in *Specification of duitama-bfe*, section "Reorder window".

@@ -212,11 +212,13 @@ Timeout and late cells
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A source's expected cell is missing when no slot holds its number while a
-later cell of that source is stored. A timer (register TIMEOUT) then runs,
-and on expiry the cell is declared lost, the expected number moves on by one
-and LOST counts it. A header that takes a slot for the expected number stops
-the timer and wins over an expiry in the same cycle, so a cell whose header
-has arrived is never declared lost. "Missing" must not mean "no complete
+slot holds a later cell of that source. A timer (register TIMEOUT) then
+runs, and on expiry the cell is declared lost, the expected number moves on
+by one and LOST counts it; *Interface of duitama-bfe*, section "Reorder
+window", gives the cycle of the expiry and what holds it back. A header
+that takes a slot for the expected number stops the timer and wins over an
+expiry in the same cycle, so a cell whose header has arrived is never
+declared lost. "Missing" must not mean "no complete
 cell", because a timeout between header and data would then strand the slot
 and its credit.
 
@@ -232,21 +234,63 @@ At most 32 cells of one source and destination hold credits, because
 admission holds 32 credits per egress port. The window is still 64 numbers
 wide, because an injected drop returns its credit at once: while the timer
 waits on the gap, the cells behind it can run up to 32 numbers further
-ahead. The host keeps at most 32 injected drops of one flow waiting for
-their timeout, which makes 64 enough. The message model found this case.
+ahead. The host keeps at most 32 injected drops of one flow granted and not
+yet counted in LOST, which makes 64 enough. The message model found this
+case.
 
-With 10-bit sequence numbers, a stale header is mistaken for a later one
-only if the expected number of its source has moved on by 960 or more while
-the cell was inside the core. The ingress block must send every beat of a
-granted cell within 256 cycles of its grant, which bounds a cell's age in
-the core below 4,096 cycles. In that time the expected number can advance
-at most 4,096 / 8 + 32 = 544 times by release (one cell leaves an egress
-port every 8 cycles at most, and 32 may be stored ahead), plus once for each
-injected drop (one cfg access each, at least 88 cycles, so at most 47) and
-once for each cell still in flight (at most 32): 623, well below 960. For
-example, the case that the review raised, a cell held back 6,000 cycles
-with TIMEOUT at 1,000, breaks the 256-cycle rule; within the rule the cell
-arrives while it is less than 623 behind and is dropped as late.
+With 10-bit sequence numbers, a stale header is taken for a later one only
+if the expected number of its source has moved 961 or more past it while the
+cell was in the core. The expected number never runs more than one past the
+newest number granted to the flow, since a release needs the cell and an
+expiry a later one that holds a slot. So that takes 960 further grants of
+the flow, and grants to one ingress port are at least four cycles apart: at
+least 3,840 cycles after the cell's grant, whatever TIMEOUT is and however
+many late cells return their credits early.
+
+The age of a header at its check is bounded by the ingress block's
+256-cycle rule and the planes. At BUF_DEPTH 16 the count is this:
+
+* Credits. Once a cell's head has won its stage-1 output, the rest of the
+  cell fits in the buffers ahead of it (16 beats a stage and the 4 of the
+  lane FIFO, against 33), so the ingress block then lacks lane credits only
+  while they are on their way back, and sends the last beat within 256
+  cycles of that win. The header enters the plane with data beat 0, within
+  260 cycles of the grant.
+* Stage 3. An output is held from a head to its tail. A plane output never
+  stalls, so its holder's tail passes it within 256 + 9 cycles of the
+  holder's earlier stage-1 win. A head at a stage-3 input waits for at most
+  one holding by the other input, which the round robin serves first: at
+  most 270 cycles.
+* Stage 2. A holder frees a stage-2 output at most 2 + 270 + 18 = 290
+  cycles after winning it: its head reaches stage 3 in 2 cycles and waits
+  there, and its tail passes 18 cycles after the head wins the plane
+  output. A head at a stage-2 input waits for the
+  holder and for the two other inputs that the round robin may serve first:
+  at most 3 x 290 = 870 cycles.
+* Stage 1. A stage-1 output stays closed while its holder's head waits at
+  stages 2 and 3, by holding or by a full stage-2 buffer: at most
+  2 + 870 + 2 + 270 + 4 < 1,150 cycles. A head at stage 1 takes the first
+  output that opens, unless the other input's head takes it; the round
+  robin of each output lets that happen once, so the head waits at most
+  2 x 1,150 = 2,300 cycles.
+* In all: 260 cycles to data beat 0, 2,300, 870 and 270 of waiting, 9 of
+  crossing from the lane to the plane's output port register, and the
+  header check at most 11 cycles after the header leaves its plane: at most
+  3,720 cycles from the grant to the check.
+
+This bound is counted by hand from the RTL's rules; no tool has proved it.
+It stays below 3,840, so the window holds for every TIMEOUT. At a smaller
+BUF_DEPTH the rest of a cell no longer fits behind its head, and no bound
+is stated. If the ingress block breaks its rule, the window still holds if
+TIMEOUT is longer than any cell's age, so that only injected drops are
+declared lost, and no cell lives 7,000 cycles: in 7,000 cycles a source
+then advances at most 875 + 2 times by release (one cell every 8 cycles at
+an egress port, and the two chosen ahead) and 79 + 1 times by injected drops
+(one cfg access each, at least 88 cycles), 957 in all, below 961. The case
+that the review raised, a cell held back 6,000 cycles with TIMEOUT at
+1,000, breaks the 256-cycle rule; within the rule the cell's header is
+checked within 3,720 cycles of its grant, fewer than 930 grants behind, and
+the cell is dropped as late.
 
 Parity
 ~~~~~~
