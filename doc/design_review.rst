@@ -31,7 +31,9 @@ First review
      - Plane bench saturation runs at depths 6, 12 and 16, with an ideal
        sender and with the sprayer's grant rule: 539 at depth 16 under the
        grant rule, 511 at depth 6 (out). Top workload run: 990 on the worst
-       port with the bench's seed, 990 to 1000 on seeds 1 to 8.
+       port with the bench's seed, 990 to 1000 on seeds 1 to 8; over 12,000
+       cycles the worst port carries 997 to 1000 at depth 16 and 966 to 974
+       at depth 6 (``make workload-depths``).
    * - DR2
      - high
      - An injected drop takes a credit that nothing returns. After 32 drops

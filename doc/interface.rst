@@ -276,14 +276,14 @@ With egress credits returned at once and every queue of the ingress block
 full (uniform random destinations), every egress port carries at least 0.99
 words a cycle at BUF_DEPTH 16 (the design's depth) and 12, by the plane
 saturation runs and the top workload over 12,000 cycles; at BUF_DEPTH 6 it
-carries about 0.97 (0.966 to 0.991 by port). The same holds for a single flow, one source sending only to one egress port: the
-next cell in sequence is chosen while the current one is still leaving, so
-cells leave back to back. In numbers, once a stored
-cell is complete and next in sequence for its source, the reorder stage
-chooses it within two cycles, and while the port holds a credit and such a
-cell has waited five cycles, the port sends a word in every cycle. A word
-leaves at the earliest in the fourth cycle after the egr_credit pulse that
-allows it.
+carries about 0.97 (0.966 to 0.991 by port). The same holds for a single
+flow, one source sending only to one egress port: the next cell in sequence
+is chosen while the current one is still leaving, so cells leave back to
+back. In numbers, once a cell in a slot is complete and next in sequence for
+its source, the reorder stage chooses it within two cycles, and while the
+port holds a credit and such a cell has waited five cycles, the port sends a
+word in every cycle. A word leaves at the earliest in the fourth cycle after
+the egr_credit pulse that allows it.
 
 Reorder window
 --------------
@@ -434,13 +434,13 @@ injection has been made, so INJECT reads 0 once both are done. INJECT reads
 replaces it.
 
 BIST_START: a start on port d closes admission for d (no further credit is
-taken for that destination; a cell already admitted is still granted), and the port shows waiting until all 32 of its credits
-are back. The March test then runs on the port's four SRAMs (running), and
-done is set and the fail bits written when it ends. Admission reopens in the
-cycle after done is set. A start on a port that is waiting or running is
-ignored. A new start clears done and the fail bits of that port. Cells for
-other ports flow on during the test. A BIST start never overwrites a stored
-or arriving cell.
+taken for that destination; a cell already admitted is still granted), and
+the port shows waiting until all 32 of its credits are back. The March test
+then runs on the port's four SRAMs (running), and done is set and the fail
+bits written when it ends. Admission reopens in the cycle after done is set.
+A start on a port that is waiting or running is ignored. A new start clears
+done and the fail bits of that port. Cells for other ports flow on during
+the test. A BIST start never overwrites a stored or arriving cell.
 
 Register port
 -------------
