@@ -217,3 +217,18 @@ unannotated drivers could not look up, and, with that mended in a copy,
 14,173 unannotated drivers against a listing of 52,618 lines. Those runs
 gave no figures; the figures above read the sign-off's parasitics, as on
 run 15, and the script is unchanged.
+
+The functional IR figure above takes the top's cell power from the
+sign-off's power table of the full-load workload. With the stated
+activity of 0.1 on every net of the top instead, and the tile's own
+table (``make ir-func IR_WORKLOAD_DIRS=build/signoff`` with only the
+tile's power group run, on the rebuilt folder of commit a6c7074), the
+top's own drop is over the limit, as on run 15::
+
+    func bfe: 317.53 mW, analysed at 1.25 times, ... 8 plane at 11.335 mW
+    FAIL ir_func_bfe_vdd: func bfe VDD: 19.94 mV (3.17%) at clkbuf_7_6_0__043381_ (104.6, 22.9) against 18.90 mV
+    FAIL ir_func_bfe_vss: func bfe VSS: 20.12 mV (3.19%) at clkbuf_8_10__f__043381_ (132.7, 20.0) against 18.90 mV
+    PASS ir_func_combined_vdd: func VDD: tile 5.39 mV + top 4.46 mV at u_plane7 = 9.86 mV (1.56%) against 18.90 mV
+
+The worst points are clock buffers in the south band. With the tile at
+the stated activity too (29.1 mW a tile), the top reads 3.21% and 3.29%.
