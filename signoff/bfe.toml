@@ -93,5 +93,5 @@ output_ns = [0.0, 0.270]
 
 # Ingress registers, a buffer ahead of the tree
 [[timing.offset]]
-name = ["g_port[*].u_spray.ing_req_q", "g_port[*].u_spray.ing_valid_q", "g_port[*].u_spray.ing_data_q"]
+name = ["g_port*.u_spray.ing_req_q*", "g_port*.u_spray.ing_valid_q*", "g_port*.u_spray.ing_data_q*"]
 reason = "the ingress capture registers take their clock one buffer ahead of the tree (7 to 50 ps ahead of the mean at SS), so that hold in shift at FF needs fewer hold buffers and setup in func and capture at SS keeps the margin that they cost (record 017)"
