@@ -232,3 +232,50 @@ top's own drop is over the limit, as on run 15::
 
 The worst points are clock buffers in the south band. With the tile at
 the stated activity too (29.1 mW a tile), the top reads 3.21% and 3.29%.
+
+Sign-off again on a rebuilt folder
+----------------------------------
+
+``make flow`` at commit a6c7074, on an empty build folder at eight
+threads, rebuilt both levels and gave the same layout: the flow's summary
+reads -4.4 ps, TNS -5.8 ps and hold +1.0 ps, as before. On it the tile's
+whole sign-off passed again (27 checks), and the top ran in its three
+groups side by side, each in its own folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - result
+   * - timing (power, corners, parasitics, slack, electrical), four jobs,
+       6,677 s
+     - pass, with the same figures: 550.27 mW, setup +3.854 ps, hold
+       +2.264 ps
+   * - layout and netlist (every other check but the constraint group),
+       four jobs, 7,820 s
+     - 20 pass, size open; DRC again on the deck's sample of 279 of
+       1,394 windows
+   * - constraints (sdc, constrained, exceptions, clocks), four jobs
+     - clocks stopped with an error after 5,549 s; the audits of the
+       other three had not ended when the folder was left
+
+The clocks check read the offset entry that run 17 added for the ingress
+registers and stopped::
+
+    ERROR clocks       0 of 1 items passed, 5549 s
+            error run: [[timing.offset]] g_port[*].u_spray.ing_req_q matches no register
+
+The entry wrote the names as the crossing entries do, with ``[*]`` for a
+generate index and no bit index, and none of them matched the registers'
+flat names in the timing runs (``g_port[0].u_spray.ing_req_q[0]$_DFF_P_``).
+Commit ee0dd60 writes them as ``g_port*.u_spray.ing_req_q*`` and the
+like, which cover the 64, 64 and 1,024 registers of the three groups in
+that list and nothing else. The clocks check also needs the constraint
+audits, one mode at a time, and its run on that commit was stopped
+unfinished in the func audit, so whether the new names match is not yet
+judged.
+
+The audits themselves took about two hours a mode beside the other
+groups, against some 50 minutes alone (run 17's first attempt). The
+constraint group of run 17 is therefore still not judged: it wants a run
+of its own, alone on the machine, of about four hours.
