@@ -279,3 +279,9 @@ The audits themselves took about two hours a mode beside the other
 groups, against some 50 minutes alone (run 17's first attempt). The
 constraint group of run 17 is therefore still not judged: it wants a run
 of its own, alone on the machine, of about four hours.
+
+The early run on the placed top (``--early``, ideal clocks, as CI runs
+it) at commit ee0dd60 passes sdc, constrained and exceptions, with the
+figures that ``runs/signoff.csv`` holds (22 exceptions, 2,186 excepted
+and 296,490 timed endpoints). It has no clocks check, so it does not read
+the offset entry.
