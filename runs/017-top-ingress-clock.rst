@@ -283,5 +283,5 @@ of its own, alone on the machine, of about four hours.
 The early run on the placed top (``--early``, ideal clocks, as CI runs
 it) at commit ee0dd60 passes sdc, constrained and exceptions, with the
 figures that ``runs/signoff.csv`` holds (22 exceptions, 2,186 excepted
-and 296,490 timed endpoints). It has no clocks check, so it does not read
-the offset entry.
+and 296,490 timed endpoints). The clocks check is not part of an early
+run, so the offset entry was not judged there.
