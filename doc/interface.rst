@@ -276,7 +276,7 @@ With egress credits returned at once and every queue of the ingress block
 full (uniform random destinations), every egress port carries at least 0.99
 words a cycle at BUF_DEPTH 16 (the design's depth) and 12, by the plane
 saturation runs and the top workload over 12,000 cycles; at BUF_DEPTH 6 it
-carries about 0.97 (0.966 to 0.991 by port). The same holds for a single
+carries about 0.97 (0.96 to 0.99 by port). The same holds for a single
 flow, one source sending only to one egress port: the next cell in sequence
 is chosen while the current one is still leaving, so cells leave back to
 back. In numbers, once a cell in a slot is complete and next in sequence for
@@ -315,17 +315,20 @@ least max(TIMEOUT+1, 4) cycles apart. A header that takes a slot for the
 expected number stops the timer, and wins over an expiry in the same cycle.
 A cell whose header has arrived is never declared lost.
 
-A sequence number can't alias within the window. A stale header would be
-taken for a later one only if the expected number of its source had moved
-961 or more past it. The expected number never runs more than one past the
-newest number granted to the source and destination, and grants to one
-ingress port are at least four cycles apart, so that takes 960 further
-grants and at least 3,840 cycles. At BUF_DEPTH 16, while the ingress block
-keeps its 256-cycle rule, a header is checked at most 3,720 cycles after
-its grant (*Specification of duitama-bfe*, section "Reorder window", gives
-the count), so the window holds for every TIMEOUT. Where the rule is broken,
-the window still holds if TIMEOUT is longer than any cell's age, so that
-only injected drops are declared lost, and no cell lives 7,000 cycles.
+A sequence number can't alias within the window under the conditions
+below. A stale header would be taken for a later one only if the expected
+number of its source had moved 961 or more past it. The expected number
+never runs more than one past the newest number granted to the source and
+destination, and grants to one ingress port are at least four cycles apart,
+so that takes 960 further grants and at least 3,840 cycles. At BUF_DEPTH 16,
+while the ingress block keeps its 256-cycle rule, a header is checked at
+most 3,720 cycles after its grant (*Specification of duitama-bfe*, section
+"Reorder window", gives the count), so the window holds for every TIMEOUT.
+Below BUF_DEPTH 16 no age bound is stated, and the window holds only where
+TIMEOUT is longer than any cell's age and no cell lives 7,000 cycles. The
+same condition applies at any depth where the ingress block breaks its rule.
+A TIMEOUT longer than any cell's age leaves only injected drops to be
+declared lost.
 
 Parity
 ------

@@ -280,17 +280,17 @@ The age of a header at its check is bounded by the ingress block's
 
 This bound is counted by hand from the RTL's rules; no tool has proved it.
 It stays below 3,840, so the window holds for every TIMEOUT. At a smaller
-BUF_DEPTH the rest of a cell no longer fits behind its head, and no bound
-is stated. If the ingress block breaks its rule, the window still holds if
-TIMEOUT is longer than any cell's age, so that only injected drops are
-declared lost, and no cell lives 7,000 cycles: in 7,000 cycles a source
-then advances at most 875 + 2 times by release (one cell every 8 cycles at
-an egress port, and the two chosen ahead) and 79 + 1 times by injected drops
-(one cfg access each, at least 88 cycles), 957 in all, below 961. The case
-that the review raised, a cell held back 6,000 cycles with TIMEOUT at
-1,000, breaks the 256-cycle rule; within the rule the cell's header is
-checked within 3,720 cycles of its grant, fewer than 930 grants behind, and
-the cell is dropped as late.
+BUF_DEPTH the rest of a cell no longer fits behind its head, and no bound is
+stated. There, and at any depth where the ingress block breaks its rule, the
+window holds only where TIMEOUT is longer than any cell's age, so that only
+injected drops are declared lost, and no cell lives 7,000 cycles: in 7,000
+cycles a source then advances at most 875 + 2 times by release (one cell
+every 8 cycles at an egress port, and the two chosen ahead) and 79 + 1 times
+by injected drops (one cfg access each, at least 88 cycles), 957 in all,
+below 961. The case that the review raised, a cell held back 6,000 cycles
+with TIMEOUT at 1,000, breaks the 256-cycle rule; within the rule the cell's
+header is checked within 3,720 cycles of its grant, fewer than 930 grants
+behind, and the cell is dropped as late.
 
 Parity
 ~~~~~~
