@@ -285,3 +285,37 @@ it) at commit ee0dd60 passes sdc, constrained and exceptions, with the
 figures that ``runs/signoff.csv`` holds (22 exceptions, 2,186 excepted
 and 296,490 timed endpoints). The clocks check is not part of an early
 run, so the offset entry was not judged there.
+
+The constraint group alone
+--------------------------
+
+``make flow`` at commit 7a82670 (documents only since a6c7074), on an
+empty build folder at eight threads, took 41 minutes and wrote the same
+top netlist, byte for byte. The constraint group then ran alone on the
+machine, at eight jobs, from 23:12:
+
+* Its nine timing sessions (three modes at three corners) ran one at a
+  time, 10 to 14 minutes each, and ended after 107 minutes.
+* The shift audit followed, one job, alone. It was still running 105
+  minutes later, 1,113 of the 1,902 ports into its second pass over the
+  ports, when the run was stopped: the func and capture audits, one after
+  the other, could not have ended in the time left.
+
+The clocks check alone (``--only clocks``, four jobs, its own folder),
+started beside the shift audit at 02:31, also ran its nine sessions one
+at a time, about 14 minutes each; it had finished five of them when it
+was stopped, and gave no verdict.
+
+Neither run gave a verdict. The constraint group of run 17 wants 107
+minutes of timing and then an audit for each mode; the first ran over 105
+minutes alone, so if the other two take as long the group runs over seven
+hours alone on this machine, besides the rebuild.
+The estimate of four hours above is withdrawn. On run 15 the same group
+ended in 3.5 hours beside the other groups; why it now takes longer is
+not known.
+
+The offset names of commit ee0dd60 match the register clock pins in the
+timing output of these runs
+(``g_port[0].u_spray.ing_req_q[0]$_DFF_P_/CLK``): 64, 64 and 1,024 by
+shell-style matching, read from the func session at FF. That is a reading
+of the names, not the clocks check's verdict.
