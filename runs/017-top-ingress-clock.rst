@@ -303,7 +303,7 @@ machine, at eight jobs, from 23:12:
 
 The clocks check alone (``--only clocks``, four jobs, its own folder),
 started beside the shift audit at 02:31, also ran its nine sessions one
-at a time, about 14 minutes each; it had finished five of them when it
+at a time, about 14 minutes each; it had finished seven of them when it
 was stopped, and gave no verdict.
 
 Neither run gave a verdict. The constraint group of run 17 wants 107
