@@ -942,8 +942,66 @@
       model.settle(A_TIMEOUT, data);
       cycles(50);
     end
+    late_drop_resets();
     cfg_write(A_TIMEOUT, TIMEOUT_RESET);
     cycles(300);
+  endtask
+
+  // Core resets that meet late drops. Whatever a late cell did before a core reset,
+  // DROPPED reads 0 once the reset is over (interface, Resets: the registers return to
+  // their reset values). Each trial holds four cells of each source past the timeout,
+  // to four egress ports chosen at random, and releases all 32 in one cycle. Their
+  // headers reach the reorder stage together and are checked one a cycle, so late drops
+  // fall in every cycle of a short window, on some port or other; with this design's
+  // latency that window is the 16th to the 23rd cycle after the release. core_rst_n
+  // falls LATE_RESET_AT cycles after the release, and the logic enters reset at the
+  // fifth edge after that (interface, Resets), so the two trials put the reset's
+  // arrival at the 18th and the 21st cycle, inside the window. The last drop before
+  // the reset must then not be counted.
+  localparam int LATE_HELD        = 4;
+  localparam int LATE_RESET_AT[2] = '{13, 16};
+
+  task automatic late_drop_resets();
+    ingress.stop_traffic();
+    drain();
+    foreach (LATE_RESET_AT[t]) begin
+      int     dest[PORTS];
+      int     lanes[$];
+      int     n;
+      longint freed;
+      cfg_write(A_TIMEOUT, 40);
+      for (int p = 0; p < PORTS; p++) begin
+        shuffled_ports(dest);
+        for (int j = 0; j < LATE_HELD; j++) begin
+          ingress.hold_next(p, dest[j], 1, 0, 1000000);
+          ingress.push(p, dest[j], 2);
+        end
+      end
+
+      // The cell behind each held one delivered, so each held one was declared lost
+      n = 0;
+      while ((ingress.queued() > 0 || model.outstanding() > 0) && n < 2000) begin
+        @(posedge core_clk);
+        n++;
+      end
+      if (n >= 2000) fail("late drops: the cells behind the held ones were not delivered");
+      foreach (ingress.lane_cell[l])
+        if (ingress.lane_cell[l] != null) lanes.push_back(l);
+      if (lanes.size() != PORTS * LATE_HELD)
+        fail($sformatf("late drops: %0d lanes hold a cell, not %0d", lanes.size(), PORTS * LATE_HELD));
+
+      @(posedge core_clk);
+      freed = core_cycle + 1;
+      foreach (lanes[i]) ingress.hold_until[lanes[i]] = freed;
+      repeat (LATE_RESET_AT[t] + 1) @(posedge core_clk);
+      #(period_ns * 0.41);
+      core_rst_n = 0;
+      repeat (64) @(posedge core_clk);
+      #(period_ns * 0.41);
+      core_rst_n = 1;
+      wait_ready();
+      for (int d = 0; d < PORTS; d++) cfg_check(A_DROPPED + 8'(d));
+    end
   endtask
 
   // Both resets together, from random points of traffic and access
