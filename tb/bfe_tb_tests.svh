@@ -8,6 +8,9 @@
     repeat (n) @(posedge core_clk);
   endtask
 
+  // The cycle in which wait_ready last found the core ready
+  longint ready_cycle = 0;
+
   task automatic wait_ready(int limit = 300);
     int n = 0;
     do begin
@@ -15,6 +18,7 @@
       n++;
     end while (!(gnt_ready && egr_ready) && n < limit);
     if (!(gnt_ready && egr_ready)) fail("core not ready after its reset");
+    ready_cycle = core_cycle;
   endtask
 
   task automatic pulse_core_reset(int length);
@@ -852,6 +856,8 @@
       cfg_check(A_INJECT);
     end
     cycles(800);
+    late_grant_reset();
+    late_event_resets();
   endtask
 
   // cfg reset alone, at its minimum length, during accesses and traffic
@@ -1004,6 +1010,117 @@
     end
   endtask
 
+  // A core reset that meets a run of grants. Whatever was granted before a core reset,
+  // GRANTED reads 0 once the reset is over, apart from the grants made after it
+  // (interface, Resets). From an idle core, the requests of port p rise in cycle p mod 4
+  // of four, each port with one cell for every egress port. A port is granted at most
+  // every fourth cycle (interface, Ingress), so the ports take turns and some port is
+  // granted in every cycle, until the reset quiets the sprayer. core_rst_n falls
+  // GRANT_RESET_AT cycles after the first grant. The bench checks that some port was
+  // granted in every cycle from the first grant up to the cycle in which gnt_ready fell,
+  // so that a grant came in the last cycle before the reset reached the logic, and then
+  // reads every GRANTED counter once the cells left over have been delivered.
+  localparam int GRANT_RESET_AT = 10;
+
+  task automatic late_grant_reset();
+    int     order[PORTS];
+    bit     granted[$];
+    int     gap;
+    ingress.stop_traffic();
+    drain();
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int p = phase; p < PORTS; p += 4) begin
+        shuffled_ports(order);
+        foreach (order[j]) ingress.push(p, order[j]);
+      end
+      @(posedge core_clk);
+    end
+    while (gnt_valid == 0) @(posedge core_clk);
+    fork
+      begin
+        repeat (GRANT_RESET_AT) @(posedge core_clk);
+        #(period_ns * 0.41);
+        core_rst_n = 0;
+        repeat (64) @(posedge core_clk);
+        #(period_ns * 0.41);
+        core_rst_n = 1;
+      end
+      begin
+        // gnt_valid as the ingress block saw it in each cycle, until gnt_ready fell
+        do begin
+          granted.push_back(gnt_valid != 0);
+          @(posedge core_clk);
+        end while (gnt_ready);
+      end
+    join
+    gap = -1;
+    for (int i = 0; i < granted.size(); i++)
+      if (!granted[i] && gap < 0) gap = i;
+    $display("core reset in a run of grants: %0d cycles of grants, gnt_ready fell in cycle %0d of the run, first gap %0d",
+             granted.sum() with (int'(item)), granted.size(), gap);
+    if (gap >= 0)
+      fail($sformatf("grant run: no port granted in cycle %0d of %0d before gnt_ready fell", gap, granted.size()));
+    wait_ready();
+    drain();
+    for (int p = 0; p < PORTS; p++) cfg_check(A_GRANTED + 8'(p));
+  endtask
+
+  // Core resets that meet a loss and a parity error. LOST and PARITY read 0 once a core
+  // reset is over (interface, Resets). With only plane k enabled, TIMEOUT 1 and both
+  // injections armed on port p and plane k, port p sends two cells to egress port d: the
+  // first is dropped, and the second carries bad parity on its data beat 0 and, once its
+  // header is checked, has the first declared lost (interface, Reorder window). Every
+  // trial uses the same p, k and d, answers credits at once and pushes the two cells in
+  // the same cycle modulo 64 after gnt_ready rose, so that both events come in every
+  // trial at the same distance from the cycle in which the second cell's first beat is
+  // sent. Trial t lets core_rst_n fall EVENT_RESET_AT + t cycles after that beat, which
+  // moves the reset's arrival at the logic one cycle at a time across both events. With
+  // this design's latency the parity error comes in the last cycle before the arrival in
+  // trial 2, and the loss in one of trials 6 to 13, by the plane and the phase of the
+  // header check; the sweep leaves two trials on each side. Every trial then reads LOST
+  // and PARITY of port d, which must read 0.
+  localparam int EVENT_RESET_AT = 8;
+  localparam int EVENT_TRIALS   = 16;
+
+  task automatic late_event_resets();
+    int saved_answer = ingress.slow_answer;
+    int p = random.below(PORTS);
+    int k = random.below(PLANES);
+    int d = random.below(PORTS);
+    int l = PLANES * p + k;
+    ingress.stop_traffic();
+    drain();
+    ingress.slow_answer = 0;
+    for (int t = 0; t < EVENT_TRIALS; t++) begin
+      int     n = 0;
+      longint sent;
+      cfg_write(A_PLANE_EN, 32'(1 << k));
+      cfg_write(A_TIMEOUT, 1);
+      cfg_write(A_INJECT, inject_value(1, 1, p, k));
+      while ((core_cycle - ready_cycle) % 64 != 0) @(posedge core_clk);
+      ingress.push(p, d, 2);
+      // The second cell's first beat: the lane carries a cell again after the dropped one
+      while (!(ingress.lane_cell[l] != null && ingress.voq[p][d].size() == 0 && ingress.lane_beat[l] == 1) && n < 500) begin
+        @(posedge core_clk);
+        n++;
+      end
+      if (n >= 500) fail($sformatf("event trial %0d: the second cell of port %0d sent no beat on plane %0d", t, p, k));
+      sent = core_cycle;
+      repeat (EVENT_RESET_AT + t) @(posedge core_clk);
+      #(period_ns * 0.41);
+      core_rst_n = 0;
+      $display("event trial %0d: port %0d plane %0d to egress %0d, core_rst_n fell %0d cycles after the first beat (cycle %0d)",
+               t, p, k, d, core_cycle - sent, core_cycle);
+      repeat (64) @(posedge core_clk);
+      #(period_ns * 0.41);
+      core_rst_n = 1;
+      wait_ready();
+      cfg_check(A_LOST + 8'(d));
+      cfg_check(A_PARITY + 8'(d));
+    end
+    ingress.slow_answer = saved_answer;
+  endtask
+
   // Both resets together, from random points of traffic and access
   task automatic test_both_reset();
     for (int i = 0; i < 3; i++) begin
@@ -1062,7 +1179,8 @@
     egress  = new(model, seed + 2);
     random  = new(seed + 3);
     case (test_name)
-      "workload", "core_reset", "cfg_reset", "both_reset":         watchdog_cycles = 10000;
+      "workload", "cfg_reset", "both_reset":                       watchdog_cycles = 10000;
+      "core_reset":                                                watchdog_cycles = 30000;
       "bist":                                                      watchdog_cycles = 28000;
       "single_flow":                                               watchdog_cycles = 12000;
       "errors":                                                    watchdog_cycles = 14000;
