@@ -858,6 +858,7 @@
     cycles(800);
     late_grant_reset();
     late_event_resets();
+    late_sent_reset();
   endtask
 
   // cfg reset alone, at its minimum length, during accesses and traffic
@@ -1065,20 +1066,79 @@
     for (int p = 0; p < PORTS; p++) cfg_check(A_GRANTED + 8'(p));
   endtask
 
+  // A core reset that meets a run of cells leaving. SENT reads 0 once a core reset is
+  // over (interface, Resets). The egress block holds back its credits across a reset,
+  // so that the core holds none, and each source p sends four cells to egress port p.
+  // Once they are stored, the credits of port d are let go in cycle d of eight: each
+  // port then sends a word in every cycle (interface, Egress), and its egr_last comes
+  // in every eighth cycle, a cycle after that of port d - 1. core_rst_n falls
+  // SENT_RESET_AT cycles after the first egr_last. The bench checks that some port
+  // showed egr_last in every cycle from the first up to the cycle in which egr_ready
+  // fell, so that a cell left in the last cycle before the reset reached the logic,
+  // and then reads every SENT counter.
+  localparam int SENT_RESET_AT = 10;
+
+  task automatic late_sent_reset();
+    bit last_seen[$];
+    int gap;
+    ingress.stop_traffic();
+    drain();
+    egress.hold = 8'hFF;
+    pulse_core_reset(64);
+    wait_ready();
+    for (int p = 0; p < PORTS; p++) ingress.push(p, p, 4);
+    cycles(300);
+    if (ingress.queued() > 0 || ingress.busy_lanes() > 0)
+      fail("sent run: the cells were not all sent into the core within 300 cycles");
+    for (int d = 0; d < PORTS; d++) begin
+      egress.hold[d] = 0;
+      @(posedge core_clk);
+    end
+    while (egr_last == 0) @(posedge core_clk);
+    fork
+      begin
+        repeat (SENT_RESET_AT) @(posedge core_clk);
+        #(period_ns * 0.41);
+        core_rst_n = 0;
+        repeat (64) @(posedge core_clk);
+        #(period_ns * 0.41);
+        core_rst_n = 1;
+      end
+      begin
+        // egr_last as the egress block saw it in each cycle, until egr_ready fell
+        do begin
+          last_seen.push_back(egr_last != 0);
+          @(posedge core_clk);
+        end while (egr_ready);
+      end
+    join
+    gap = -1;
+    for (int i = 0; i < last_seen.size(); i++)
+      if (!last_seen[i] && gap < 0) gap = i;
+    $display("core reset in a run of cells leaving: %0d cycles with egr_last, egr_ready fell in cycle %0d of the run, first gap %0d",
+             last_seen.sum() with (int'(item)), last_seen.size(), gap);
+    if (gap >= 0)
+      fail($sformatf("sent run: no egr_last in cycle %0d of %0d before egr_ready fell", gap, last_seen.size()));
+    wait_ready();
+    drain();
+    for (int d = 0; d < PORTS; d++) cfg_check(A_SENT + 8'(d));
+  endtask
+
   // Core resets that meet a loss and a parity error. LOST and PARITY read 0 once a core
   // reset is over (interface, Resets). With only plane k enabled, TIMEOUT 1 and both
   // injections armed on port p and plane k, port p sends two cells to egress port d: the
   // first is dropped, and the second carries bad parity on its data beat 0 and, once its
   // header is checked, has the first declared lost (interface, Reorder window). Every
   // trial uses the same p, k and d, answers credits at once and pushes the two cells in
-  // the same cycle modulo 64 after gnt_ready rose, so that both events come in every
-  // trial at the same distance from the cycle in which the second cell's first beat is
-  // sent. Trial t lets core_rst_n fall EVENT_RESET_AT + t cycles after that beat, which
-  // moves the reset's arrival at the logic one cycle at a time across both events. With
-  // this design's latency the parity error comes in the last cycle before the arrival in
-  // trial 2, and the loss in one of trials 6 to 13, by the plane and the phase of the
-  // header check; the sweep leaves two trials on each side. Every trial then reads LOST
-  // and PARITY of port d, which must read 0.
+  // the same cycle modulo 64 after gnt_ready rose, so that both events come in every trial
+  // at the same distance from the cycle in which the second cell's first beat is sent. The
+  // first trial lets core_rst_n fall EVENT_RESET_AT cycles after the bench saw that beat
+  // go out, and each later trial one cycle later, which moves the reset's arrival at the
+  // logic one cycle at a time across both events. With this design's latency the parity
+  // error comes in the last cycle before the arrival in trial 2, and the loss in one of
+  // trials 6 to 13, by the plane and the phase of the header check; the sweep leaves two
+  // trials on each side. Every trial then reads LOST and PARITY of port d, which must read
+  // 0.
   localparam int EVENT_RESET_AT = 8;
   localparam int EVENT_TRIALS   = 16;
 
